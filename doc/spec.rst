@@ -187,7 +187,11 @@ Each element output holds two entries. The ready that an output gives the
 element behind it is a register ("at most one entry after this cycle"), so
 no back-pressure path spans more than one stage. When both inputs of an
 element want the same output in one cycle, the input that lost the last such
-contest wins (round robin per output). All updates of one membrane enter on
+contest wins (round robin per output). The priority changes only on a
+contest that is served, and input 0 wins the first contest after reset.
+Stage 1 never sees a contest, because the remapper offers one tap at a time
+and a tap's updates leave stage 1 on different outputs. Contests occur in
+stages 2 and 3, where queued updates of an older tap meet the next tap. All updates of one membrane enter on
 the same input and take the same path through queues that keep order, so
 they reach the lane in issue order.
 
@@ -217,9 +221,13 @@ whole word (the SRAM write mask is tied to all ones).
   younger (distance 2) wins.
 * An update of the same word as the one in L1 (distance 1) is held in L0 for
   one cycle and then issues at distance 2.
-* The match for L2 is computed one cycle earlier, in L1, against the
-  addresses in L2 and L3, and registered. This keeps the compare out of the
-  two-cycle accumulate loop (L2 add, L3 compare and merge, back to L2).
+* The match for L2 is computed one cycle earlier, in L1, against the word
+  in L3 (distance 2) and the word in the first forwarding register
+  (distance 3), and registered. This keeps the compare out of the two-cycle
+  accumulate loop (L2 add, L3 compare and merge, back to L2). The word in L2
+  needs no compare, because the distance-1 hold keeps it off the same word.
+  For the same reason a match at both distances cannot occur, and the
+  youngest-wins rule is kept only as the defined priority.
 
 Each lane has a spike queue of eight entries. A lane admits an update at L0
 only if its spike queue has room for every update in flight (queue entries

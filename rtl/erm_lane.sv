@@ -16,7 +16,8 @@ module erm_lane
   output logic                         in_pop,
   // weight file read port
   output logic                         weight_read,
-  output logic [WEIGHT_ADDR_BITS-1:0]  weight_addr,
+  output logic [2:0]                   weight_channel,
+  output logic [3:0]                   weight_tap,
   input  logic [7:0]                   weight,
   // thresholds
   input  logic [16*CHANNELS-1:0]       threshold,
@@ -124,8 +125,8 @@ module erm_lane
   assign in_pop = issue;
 
   assign weight_read = issue;
-  assign weight_addr = WEIGHT_ADDR_BITS'(in_update.channel) * WEIGHT_ADDR_BITS'(TAPS)
-                     + WEIGHT_ADDR_BITS'(in_update.tap);
+  assign weight_channel = in_update.channel;
+  assign weight_tap = in_update.tap;
 
   // BANK
   erm_sram_2p #(
@@ -235,9 +236,14 @@ module erm_lane
   assign l3_fire = signed'(l3_membrane) >= signed'(l3_threshold);
   assign l3_result = l3_fire ? 16'h0000 : l3_membrane;
 
+  // slot merge
   always_comb begin
     l3_word_data = l3_base;
-    l3_word_data[16*l3_slot +: 16] = l3_result;
+    for (int s = 0; s < 4; s++) begin
+      if (l3_slot == 2'(s)) begin
+        l3_word_data[16*s +: 16] = l3_result;
+      end
+    end
   end
 
   // BANK WRITE
@@ -274,8 +280,11 @@ module erm_lane
   assign queue_entry.u = {l3_word[2:0], l3_slot};
   assign queue_entry.ts = l3_ts;
 
+  // Every L3 update writes the free entry at the write pointer, and only a
+  // spike moves the pointer. The admission rule keeps that entry free while
+  // L3 holds an update, and the compare stays off the enable of the entries.
   always_ff @(posedge gclk) begin
-    if (queue_push) begin
+    if (l3_valid) begin
       queue[queue_write_ptr] <= queue_entry;
     end
   end

@@ -37,6 +37,7 @@ module erm_remapper
   logic [31:0]        event_ts;
 
   logic [8:0]         first_tap;
+  logic               earlier_tap;
   logic               last_tap;
   logic               has_tap;
   logic               event_free;
@@ -75,7 +76,14 @@ module erm_remapper
   end
 
   // TAP SELECT
-  assign first_tap = remaining & (~remaining + 9'd1);
+  always_comb begin
+    earlier_tap = 1'b0;
+    for (int j = 0; j < TAPS; j++) begin
+      first_tap[j] = remaining[j] & ~earlier_tap;
+      earlier_tap = earlier_tap | remaining[j];
+    end
+  end
+
   assign last_tap = (remaining & ~first_tap) == 9'd0;
   assign has_tap = event_active & (remaining != 9'd0);
 

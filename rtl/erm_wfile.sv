@@ -2,20 +2,21 @@
 module erm_wfile
   import erm_pkg::*;
 (
-  input  logic                                  clk,
-  // write port
-  input  logic                                  write_enable,
-  input  logic [WEIGHT_ADDR_BITS-1:0]           write_addr,
-  input  logic [7:0]                            write_data,
+  input  logic                         clk,
+  // write port, entry 9c + k
+  input  logic                         write_enable,
+  input  logic [WEIGHT_ADDR_BITS-1:0]  write_addr,
+  input  logic [7:0]                   write_data,
   // read ports
-  input  logic [LANES-1:0]                      read_enable,
-  input  logic [LANES-1:0][WEIGHT_ADDR_BITS-1:0] read_addr,
-  output logic [LANES-1:0][7:0]                 read_data
+  input  logic [LANES-1:0]             read_enable,
+  input  logic [LANES-1:0][2:0]        read_channel,
+  input  logic [LANES-1:0][3:0]        read_tap,
+  output logic [LANES-1:0][7:0]        read_data
 );
 
-  logic [7:0]                  entry [WEIGHTS];
-  logic [7:0]                  entry_view [2**WEIGHT_ADDR_BITS];   // unmapped entries read zero
-  logic [WEIGHT_ADDR_BITS-1:0] port_addr [LANES];
+  logic [7:0]          entry [WEIGHTS];
+  logic [CHANNELS-1:0] port_channel [LANES];   // one-hot
+  logic [TAPS-1:0]     port_tap [LANES];       // one-hot
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -27,24 +28,29 @@ module erm_wfile
   end
 
   // READ PORTS
-  // The address is taken at the end of L0 and the entry returns during L1.
+  // The address is taken at the end of L0, decoded to a channel and a tap
+  // select, and the entry returns through an AND-OR tree during L1.
   always_ff @(posedge clk) begin
     for (int p = 0; p < LANES; p++) begin
       if (read_enable[p]) begin
-        port_addr[p] <= read_addr[p];
+        for (int c = 0; c < CHANNELS; c++) begin
+          port_channel[p][c] <= read_channel[p] == 3'(c);
+        end
+        for (int k = 0; k < TAPS; k++) begin
+          port_tap[p][k] <= read_tap[p] == 4'(k);
+        end
       end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < 2**WEIGHT_ADDR_BITS; i++) begin
-      entry_view[i] = i < WEIGHTS ? entry[i] : 8'h00;
-    end
-  end
-
-  always_comb begin
     for (int p = 0; p < LANES; p++) begin
-      read_data[p] = entry_view[port_addr[p]];
+      read_data[p] = 8'h00;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          read_data[p] = read_data[p] | ({8{port_channel[p][c] & port_tap[p][k]}} & entry[TAPS*c+k]);
+        end
+      end
     end
   end
 

@@ -94,7 +94,8 @@ module shunde_erm
   update_t [LANES-1:0]            lane_in_update;
   logic [LANES-1:0]               lane_in_pop;
   logic [LANES-1:0]               weight_read;
-  logic [LANES-1:0][6:0]          weight_addr;
+  logic [LANES-1:0][2:0]          weight_channel;
+  logic [LANES-1:0][3:0]          weight_tap;
   logic [LANES-1:0][7:0]          weight;
   logic [LANES-1:0]               spike_valid;
   spike_t [LANES-1:0]             spike;
@@ -238,7 +239,8 @@ module shunde_erm
     .write_addr   (weight_waddr),
     .write_data   (weight_wdata),
     .read_enable  (weight_read),
-    .read_addr    (weight_addr),
+    .read_channel (weight_channel),
+    .read_tap     (weight_tap),
     .read_data    (weight)
   );
 
@@ -258,22 +260,23 @@ module shunde_erm
   // LANES
   // An instance array keeps every bank at u_lane[b].u_bank.
   erm_lane u_lane [LANES-1:0] (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .scan_mode   (scan_mode),
-    .sweep       (sweep),
-    .sweep_addr  (sweep_addr),
-    .in_valid    (lane_in_valid),
-    .in_update   (lane_in_update),
-    .in_pop      (lane_in_pop),
-    .weight_read (weight_read),
-    .weight_addr (weight_addr),
-    .weight      (weight),
-    .threshold   (threshold),
-    .spike_valid (spike_valid),
-    .spike       (spike),
-    .spike_pop   (spike_pop),
-    .busy        (lane_busy)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_mode      (scan_mode),
+    .sweep          (sweep),
+    .sweep_addr     (sweep_addr),
+    .in_valid       (lane_in_valid),
+    .in_update      (lane_in_update),
+    .in_pop         (lane_in_pop),
+    .weight_read    (weight_read),
+    .weight_channel (weight_channel),
+    .weight_tap     (weight_tap),
+    .weight         (weight),
+    .threshold      (threshold),
+    .spike_valid    (spike_valid),
+    .spike          (spike),
+    .spike_pop      (spike_pop),
+    .busy           (lane_busy)
   );
 
   // MERGE

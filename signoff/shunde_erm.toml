@@ -31,3 +31,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
+

@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was fixed in the specification before the
+RTL was written, and each has the test or run that covers it. The state
+gives what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 14 6
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - ON event at tile pixel (5, 7). Taps 0, 3 and 6 hit word 49 of every
+       lane in slots 0, 1 and 2. Tap 3 reads word 49 on the edge where tap 0
+       writes it and gets an unknown word, so 24 to 48 of the 72 membranes
+       of the event are lost.
+     - high
+     - The word is the hazard unit. L1 to L3 carry the word, distance 2
+       and 3 forward, distance 1 is held one cycle, and the whole word is
+       written.
+     - bench ``test=forward`` and ``test=ordering``, lane ordering model
+     - passes
+   * - R2
+     - Event at (ox+5, oy-1). Its taps (4,0), (5,0) and (6,0) are
+       consecutive and share one word, against the plan's claim that
+       consecutive taps never do.
+     - low
+     - The claim is corrected. These taps take the one-cycle hold of R1.
+     - bench ``test=edges`` and ``test=ordering``, workload
+     - passes
+   * - R3
+     - A threshold write is pending when ``core_rst_n`` pulses for 1 ns.
+       The fabric misses a short reset and hangs, or the core replays a
+       stale request that the fabric has already answered with ERROR.
+     - high
+     - Core-side ready level, cleared by the core reset and held low
+       through the sweep, set only after the request is seen low through a
+       synchronizer that the core reset does not clear. The fabric answers
+       ERROR and drops the request while its copy is low. Minimum reset
+       lengths are stated.
+     - bench ``test=reset_sweep`` (minimum core reset in each cycle of a
+       transfer) and ``test=reset_min``
+     - passes
+   * - R4
+     - The synchronized core reset is first high in cycle n while the
+       registered ready is still 1. Event E is handed over and then
+       cleared without trace.
+     - medium
+     - ``evt_ready`` is ANDed with the ``core_rst_n`` pin and held low
+       through the sweep.
+     - bench ``test=core_reset``
+     - passes
+   * - R5
+     - A planned 30 ps early SRAM clock counts in the 80 ps skew, on top of
+       84 ps of skew seen with gated branches.
+     - high
+     - No offset. SRAM clock pins are balanced with their lane's flops,
+       and every gated leaf net is given to the tree builder.
+     - insertion delay and skew script at SS and FF after the tree and on
+       the routed database
+     - not run
+   * - R6
+     - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
+       clock-to-output. A buffer sized at SS gives only 17 ps at FF.
+     - medium
+     - Hold is budgeted from FF figures, the write mask is tied high (80
+       timed inputs a macro), and the bank channels leave room for about
+       2,000 delay cells.
+     - FF hold in sign-off timing, hold cell count in the run records
+     - not run
+   * - R7
+     - The plan rejected every setting below 8 channels, but 7 channels
+       meets the limit with the 9-cycle ideal.
+     - low
+     - The limit is 12 x C/8 raw cycles per event. 7 stays a candidate and
+       6 has no margin.
+     - cell counts at 6, 7 and 8 channels, workload figure
+     - @R7
+   * - S1
+     - ``fab_rst_n`` rises and the master starts a threshold write in the
+       next cycle while the slave is still held in reset. The transfer ends
+       with OKAY and the write is lost.
+     - high
+     - ``ahb_hreadyout`` is low while the synchronized fabric reset is
+       asserted, and a two-cycle ERROR follows the reset, so a transfer
+       caught by it ends with ERROR.
+     - bench ``test=fab_reset``
+     - passes
+   * - S2
+     - A core reset clears the read-data register while the fabric captures
+       it, giving OKAY with a mixture of old and cleared bits.
+     - high
+     - The core-side response register is not reset and loads only when an
+       access is served, which the ready level prevents until the sweep has
+       ended.
+     - bench ``test=reset_sweep``
+     - passes
+   * - S3
+     - ENABLE = 0 is undefined for events, and weights can change while
+       updates of one event wait in the butterfly, so an event is applied
+       with old and new weights.
+     - medium
+     - With ENABLE at 0 events are queued, the current event finishes and
+       none starts. STATUS.BUSY shows when the pipeline has drained, and
+       configuration writes end with ERROR unless the core is disabled and
+       idle.
+     - bench ``test=registers``
+     - passes

@@ -1,0 +1,188 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export NUM_THREADS FLOW_HOME
+
+include flow/config.mk
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+OUT := $(RESULTS_DIR)
+LOGS := $(OUT)/logs
+
+# RTL FILES
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/erm_pkg.sv $(filter-out rtl/erm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+FLOW_COMMON := flow/common.tcl flow/config.mk
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+
+# Run a tool with its log in build, print the log's end on failure and the
+# run time on success.
+define run
+@mkdir -p $(LOGS)
+@echo "[$(1)] $(2)"
+@start=$$(date +%s); \
+ if $(2) > $(LOGS)/$(1).log 2>&1; then \
+   echo "[$(1)] done in $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
+   echo "elapsed_s $$(( $$(date +%s) - start ))" >> $(LOGS)/$(1).log; \
+ else \
+   tail -n 40 $(LOGS)/$(1).log; echo "[$(1)] FAILED, log $(LOGS)/$(1).log"; exit 1; \
+ fi
+endef
+
+# A stage reruns when the content of its inputs changes. Its stamp holds their
+# hash and the stage settings, and is rewritten only when these change.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(foreach name,$(2),$(name)=$($(name)))"; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# LIBRARIES
+$(LIB_CACHE)/unpacked:
+	@mkdir -p $(@D)
+	@for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_{SS,FF,TT}_nldm_2*.lib.gz; do \
+	  gunzip -c $$lib > $(@D)/$$(basename $$lib .gz); done
+	@cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_{SS,FF,TT}_nldm_220123.lib $(@D)/
+	@touch $@
+
+# 1 SYNTHESIS
+SYNTH_VARS := RTL_FILES LIB_GROUPS DONT_USE_CELLS CLOCK_GATE_CELL TIE_HIGH TIE_LOW SYNTH_BUFFER ABC_PERIOD_PS
+$(OUT)/1_synth.sha: FORCE | $(LIB_CACHE)/unpacked
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/config.mk,$(SYNTH_VARS))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.sha
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+
+.PHONY: synth
+synth: $(OUT)/1_synth.v
+
+# 2 FLOORPLAN
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE WEIGHT_FENCE_RATIO WEIGHT_FENCE_HEIGHT BANK_CHANNEL BANK_PAIR_GAP BANK_EAST_GAP PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(OUT)/2_floorplan.sha: FORCE | $(OUT)/1_synth.v
+	$(call stamp,$(OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON),$(FLOORPLAN_VARS))
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.sha
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+.PHONY: floorplan
+floorplan: $(OUT)/2_floorplan.odb
+
+# 3 POWER GRID
+$(OUT)/3_pdn.sha: FORCE | $(OUT)/2_floorplan.odb
+	$(call stamp,$(OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),SUPPLY_PIN_LAYER)
+
+$(OUT)/3_pdn.odb: $(OUT)/3_pdn.sha
+	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+.PHONY: pdn
+pdn: $(OUT)/3_pdn.odb
+
+# 4 SCAN
+$(OUT)/4_scan.sha: FORCE | $(OUT)/3_pdn.odb
+	$(call stamp,$(OUT)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON),SCAN_CORE_CHAINS PLACE_DENSITY)
+
+$(OUT)/4_scan.odb: $(OUT)/4_scan.sha
+	$(call run,4_scan,$(OPENROAD) flow/scan.tcl)
+
+.PHONY: scan
+scan: $(OUT)/4_scan.odb
+
+# 5 PLACEMENT
+$(OUT)/5_place.sha: FORCE | $(OUT)/4_scan.odb
+	$(call stamp,$(OUT)/4_scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),PLACE_DENSITY TIMING_CORNER)
+
+$(OUT)/5_place.odb: $(OUT)/5_place.sha
+	$(call run,5_place,$(OPENROAD_IMAGE) flow/place.tcl)
+
+.PHONY: place
+place: $(OUT)/5_place.odb
+
+# 6 CLOCK TREE
+$(OUT)/6_cts.sha: FORCE | $(OUT)/5_place.odb
+	$(call stamp,$(OUT)/5_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),MIN_CLOCK_ROUTING_LAYER)
+
+$(OUT)/6_cts.odb: $(OUT)/6_cts.sha
+	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
+
+.PHONY: cts
+cts: $(OUT)/6_cts.odb
+
+# 7 GLOBAL ROUTE
+$(OUT)/7_groute.sha: FORCE | $(OUT)/6_cts.odb
+	$(call stamp,$(OUT)/6_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(OUT)/7_groute.odb: $(OUT)/7_groute.sha
+	$(call run,7_groute,$(OPENROAD) flow/groute.tcl)
+
+.PHONY: groute
+groute: $(OUT)/7_groute.odb
+
+# CHECKS
+# Unconstrained endpoints, unmatched constraints, illegal macros and
+# unconnected supplies fail the flow.
+.PHONY: check-flow
+check-flow: $(OUT)/5_place.odb
+	$(call run,check_func,CHECK_MODE=func $(OPENROAD) flow/check.tcl)
+	$(call run,check_shift,CHECK_MODE=shift $(OPENROAD) flow/check.tcl)
+
+.PHONY: check-floorplan
+check-floorplan: $(OUT)/5_place.odb
+	$(call run,check_floorplan,$(OPENROAD) tests/check_floorplan.tcl)
+
+# The floorplan check must reject a settings file that routes above M7, and
+# for that reason alone.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(OUT)/5_place.odb
+	@mkdir -p $(LOGS)
+	@echo "[check_floorplan_bad] tests/cases/layer_above_m7.mk"
+	@if FLOORPLAN_SETTINGS=tests/cases/layer_above_m7.mk $(OPENROAD) tests/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "[check_floorplan_bad] FAILED, the bad settings passed"; exit 1; \
+	elif grep -q "FAIL: MAX_ROUTING_LAYER is M9, above M7" $(LOGS)/check_floorplan_bad.log; then \
+	  grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "[check_floorplan_bad] rejected as expected"; \
+	else \
+	  tail -n 20 $(LOGS)/check_floorplan_bad.log; echo "[check_floorplan_bad] FAILED for another reason"; exit 1; \
+	fi
+
+.PHONY: ci-flow
+ci-flow: check-flow check-floorplan check-floorplan-bad
+
+# CELL COUNTS
+.PHONY: channel-counts
+channel-counts: | $(LIB_CACHE)/unpacked
+	$(call run,channel_counts,tclsh flow/channel_counts.tcl)
+	@cat build/channels/counts.txt
+
+.PHONY: clean
+clean:
+	rm -rf $(OUT) build/channels
+
+# CONTINUOUS INTEGRATION
+# Each signoff run gets its own folder, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/shunde_erm.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-early: $(OUT)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)

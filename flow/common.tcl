@@ -1,0 +1,143 @@
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+proc read_technology {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# The kit's cell libraries come first, so that the session's units are
+# picoseconds and femtofarads as the constraints assume. The macros have only
+# a typical view, which serves every corner.
+proc read_timing_libraries {corners} {
+  suppress_message STA 1212
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args {}
+    if {[llength $corners] > 1} {
+      set corner_args [list -corner $corner]
+    }
+    foreach vt [list $::env(VT_BASE) $::env(VT_REPAIR)] {
+      foreach group $::env(LIB_GROUPS) {
+        read_liberty {*}$corner_args [glob $::env(LIB_CACHE)/asap7sc7p5t_${group}_${vt}VT_${corner}_*.lib]
+      }
+    }
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty {*}$corner_args $lib
+    }
+  }
+}
+
+proc apply_dont_use {} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells $pattern]
+  }
+  set_repair_vt 0
+}
+
+# SLVT is kept for timing repair.
+proc set_repair_vt {allowed} {
+  set cells [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
+  if {$allowed} {
+    unset_dont_use $cells
+    foreach pattern $::env(DONT_USE_CELLS) {
+      set_dont_use [get_lib_cells $pattern]
+    }
+  } else {
+    set_dont_use $cells
+  }
+}
+
+proc load_stage {name} {
+  read_db $::results/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.tmp.odb
+  file rename -force $::results/$name.tmp.odb $::results/$name.odb
+}
+
+# Object queries that match nothing stop the read, so that a stale name in
+# the constraints fails the flow instead of leaving a warning. Exceptions are
+# recorded, so that a check can ask whether each one covers a path. The
+# recording wrapper leaves by tailcall, because OpenSTA reads the caller's
+# frame to find the file line of an exception.
+set ::exceptions {}
+
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set recorded {set_max_delay set_false_path set_multicycle_path}
+  foreach command $recorded {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      lappend ::exceptions [list COMMAND {*}$args]
+      tailcall ::loose_COMMAND {*}$args
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command [concat $queries $recorded] {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+proc set_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc inst_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Setup and hold summary of a stage, to the log and to its report files
+proc report_stage_timing {report_dir stage} {
+  set summary $report_dir/${stage}_wns.rpt
+  report_worst_slack -max -digits 1 > $summary
+  report_worst_slack -min -digits 1 >> $summary
+  report_tns -digits 1 >> $summary
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  set paths $report_dir/${stage}_paths.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $paths
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $paths
+}

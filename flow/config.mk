@@ -1,0 +1,57 @@
+# DESIGN
+export DESIGN_NAME ?= shunde_erm
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR ?= build/$(DESIGN_NAME)
+export LIB_CACHE ?= build/lib
+
+# LIBRARIES
+# LVT gives the flops, clock cells and synthesized logic. SLVT is offered only
+# to timing repair, so that it stays within the Vt limit of the specification.
+export VT_BASE = L
+export VT_REPAIR = SL
+export LIB_GROUPS = AO INVBUF OA SIMPLE SEQ
+export MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
+export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+export TIE_LOW = TIELOx1_ASAP7_75t_L L
+export SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
+export ABC_PERIOD_PS = 889
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export MACRO_HALO = 2.0
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export WEIGHT_FENCE_RATIO = 1.6
+export WEIGHT_FENCE_HEIGHT = 0.6
+export BANK_CHANNEL = 14
+export BANK_PAIR_GAP = 14
+export BANK_EAST_GAP = 14
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# POWER GRID
+export SUPPLY_PIN_LAYER = M7
+
+# SCAN
+export SCAN_CORE_CHAINS = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export TIMING_CORNER = SS

@@ -1,0 +1,23 @@
+Cell counts by channel count
+============================
+
+``make channel-counts`` synthesizes scratch copies of the RTL with the
+``CHANNELS`` line of ``erm_pkg`` set to 8, 7 and 6, with the same script and
+settings as the main synthesis. Logic cells are the synthesized cells less
+buffers, tie cells and macros. The run took 125 s.
+
+========= ============ ======= ======== ============= ===============
+channels  logic cells  flops   buffers  synth cells   cell area um2
+========= ============ ======= ======== ============= ===============
+8         47,387       10,720  870      48,282        6,697.8
+7         46,579       10,623  870      47,474        6,590.2
+6         45,628       10,526  870      46,523        6,477.2
+========= ============ ======= ======== ============= ===============
+
+Only the weight file and the thresholds shrink with the channel count, since
+lanes and banks stay at eight, so a channel is worth about 900 cells. At
+8 channels placement added about 1,800 cells (Placement 01: 50,049 placed
+cells from 48,282 synthesized), and the clock tree and hold repair about
+4,800 more. Every setting therefore ends above the planned 48,000 placed
+cells, and 6 channels comes nearest. The choice is left to the
+specification's owners, together with the throughput figure at each setting.

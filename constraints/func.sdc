@@ -38,9 +38,12 @@ set_output_delay {*}$fab_arrival -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_
 # RESETS
 # The reset pins are asynchronous and bounded by their maximum delay in the
 # crossings. The input delay only gives them a clock, so that the checks
-# count their synchronizers as constrained.
-set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
-set_input_delay {*}$fab_arrival 0 [get_ports fab_rst_n]
+# count their synchronizers as constrained. It is taken from the clock edge
+# at the pin, not from the mean arrival at the registers, because the path
+# from core_rst_n to the evt_ready gate starts at the pin and never passes
+# a register.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 
 # SCAN
 # The chain ends are still timed in functional mode, against 200 ps outside.

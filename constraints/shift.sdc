@@ -34,9 +34,10 @@ set_output_delay {*}$fab_arrival -min 0 $fab_outputs
 # RESETS
 # The reset pins are asynchronous and bounded by their maximum delay in the
 # crossings. The input delay only gives them a clock, so that the checks
-# count their synchronizers as constrained.
-set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
-set_input_delay {*}$fab_arrival 0 [get_ports fab_rst_n]
+# count their synchronizers as constrained. It is taken from the clock edge
+# at the pin, as in functional mode.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 
 # SCAN ENABLE
 set_input_delay {*}$core_arrival -max 2000 [get_ports scan_en]

@@ -91,7 +91,10 @@ Channel count
 ``CHANNELS`` in ``erm_pkg`` is 6, 7 or 8. Lanes and banks stay at eight in
 every setting. The first synthesis counts the cells at each setting, and the
 setting that comes nearest to the planned 48,000 placed cells is kept.
-The counts and the choice are recorded in the run records.
+Placement adds about 1,800 cells to the 48,282, 47,474 and 46,523 cells
+synthesized at 8, 7 and 6 channels, so 6 channels comes nearest, and
+``CHANNELS`` is 6. Lanes and banks stay at eight. A tap then uses six of
+the eight lanes, and the bank hash moves that set from pixel to pixel.
 
 Units and data flow
 -------------------

@@ -1,7 +1,7 @@
 // Shared sizes, types and the bank hash of the Shunde-ERM datapath.
 package erm_pkg;
 
-  localparam int CHANNELS = 8;
+  localparam int CHANNELS = 6;
 
   // SIZES
   localparam int LANES = 8;

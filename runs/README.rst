@@ -6,11 +6,19 @@ the make targets, the settings that differ from ``flow/config.mk``, the run
 times and the results. Timing is at the SS corner (0.63 V, 100 C) unless a
 record says otherwise.
 
-================== ========================= ===========================================================================
-record             targets                   result
-================== ========================= ===========================================================================
-channel_counts     ``make channel-counts``   48,282, 47,474 and 46,523 synthesized cells at 8, 7 and 6 channels
-place_01           ``make ci-flow``          50,049 placed cells, 54.20% at floorplan, WNS +1.4 ps, TNS 0, checks pass
-cts_01             ``make cts``              WNS -1.4 ps setup and +1.0 ps hold, 84 ps of sink spread, 4,802 hold buffers
-groute_01          ``make groute``           no overflow, WNS -30.1 ps setup and -24.1 ps hold
-================== ========================= ===========================================================================
+All four runs used the RTL of commit 509efa0 with ``CHANNELS`` = 8 and the
+flow scripts of commit ded004f, except that the scan ports then had 0 ps of
+outside delay in functional mode, and the reset pins' input delay was still
+taken from the mean clock arrival (changed in the commit after ded004f).
+WNS and TNS are setup at SS, hold is the worst corner, and area is the
+standard-cell area reported at the stage (macros aside). DRC counts wait for
+detailed routing.
+
+=============== ================= ========= ========== ========= ========== ====== ========== ====================================================
+record          stage reached     WNS ps    TNS ps     hold ps   overflow   DRC    area um2   note
+=============== ================= ========= ========== ========= ========== ====== ========== ====================================================
+channel_counts  synthesis         --        --         --        --         --     6,698      48,282 / 47,474 / 46,523 cells at 8 / 7 / 6 channels
+place_01        detailed place    +1.4      0          --        --         --     10,483     50,049 cells, 54.20% at floorplan, checks pass
+cts_01          clock tree        -1.4      -3.5       +1.0      --         --     --         84 ps sink spread, 4,802 hold buffers
+groute_01       global route      -30.1     -1,480     -24.1     0          --     --         no timing repair after routing
+=============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -17,10 +17,11 @@ gives what has been run so far.
      - test or run
      - state
    * - R1
-     - ON event at tile pixel (5, 7). Taps 0, 3 and 6 hit word 49 of every
-       lane in slots 0, 1 and 2. Tap 3 reads word 49 on the edge where tap 0
-       writes it and gets an unknown word, so 24 to 48 of the 72 membranes
-       of the event are lost.
+     - ON event at tile pixel (5, 7). Taps 0, 1 and 2 (pixels (4, 6),
+       (5, 6) and (6, 6)) hit word 49 of every lane in slots 0, 1 and 2,
+       and the column walk issues them three cycles apart. Tap 1 reads word
+       49 on the edge where tap 0 writes it and gets an unknown word, so 24
+       to 48 of the 72 membranes of the event are lost.
      - high
      - The word is the hazard unit. L1 to L3 carry the word, distance 2
        and 3 forward, distance 1 is held one cycle, and the whole word is
@@ -81,8 +82,9 @@ gives what has been run so far.
      - low
      - The limit is 12 x C/8 raw cycles per event. 7 stays a candidate and
        6 has no margin.
-     - cell counts at 6, 7 and 8 channels, workload figure
-     - @R7
+     - cell counts at 6, 7 and 8 channels, workload figure at 6 channels
+       (8.284 raw, 11.05 scaled)
+     - passes
    * - S1
      - ``fab_rst_n`` rises and the master starts a threshold write in the
        next cycle while the slave is still held in reset. The transfer ends
@@ -100,7 +102,8 @@ gives what has been run so far.
      - The core-side response register is not reset and loads only when an
        access is served, which the ready level prevents until the sweep has
        ended.
-     - bench ``test=reset_sweep``
+     - bench ``test=reset_sweep``; an RTL simulation cannot show bits
+       sampled while they change, so the run shows the protocol only
      - passes
    * - S3
      - ENABLE = 0 is undefined for events, and weights can change while

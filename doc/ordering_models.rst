@@ -161,7 +161,9 @@ and (7, 0), all in word 1, offered in consecutive cycles. Every lane receives
 three updates of that word, issued at t, t+2 and t+4.
 
 A bench can reproduce the distance-3 failure only if its SRAM model returns
-an unknown word when a read meets a write of the same address.
+an unknown word when a read meets a write of the same address. The bench
+run ``test=ordering`` applies both cases, with every weight at 10 and every
+threshold at 20, and then alternates them under spike back-pressure.
 
 Decisions
 ---------

@@ -101,21 +101,20 @@ Units and data flow
 
 An event moves west to east through the units below.
 
-===================== ================================= ===============================================
-unit                  module                            contents
-===================== ================================= ===============================================
-ingress               ``erm_ingress``                   west input registers, event queue control, event queue SRAM
-remapper              ``erm_remapper``                  current event, tap walk, tile bounds, bank hash
-weight file           ``erm_wfile``                     72 x INT8 storage, eight read ports, one write port
-butterfly             ``erm_butterfly``, ``erm_bfly_node`` three stages of four 2x2 nodes
-lane (x8)             ``erm_lane``                      read-modify-write pipeline, forwarding, lane spike queue, bank SRAM
-merge                 ``erm_merge``                     8-way round-robin, spike queue SRAM, east output register
-AHB-Lite slave        ``erm_ahb``                       fabric-side decode and response, ``fab_clk``
-bridge                ``erm_bridge``                    request and acknowledge handshake between the clocks
-registers             ``erm_regs``                      control, origin, thresholds, counters, status, bank sweep
-wrappers              ``erm_sram_2p``, ``erm_clock_gate``, macros, ICG cells, synchronizers
-                      ``erm_sync``, ``erm_reset_sync``
-===================== ================================= ===============================================
+============== ===================================================================== ===================================================================
+unit           module                                                                contents
+============== ===================================================================== ===================================================================
+ingress        ``erm_ingress``                                                       west input registers, event queue control, event queue SRAM
+remapper       ``erm_remapper``                                                      current event, tap walk, tile bounds, bank hash
+weight file    ``erm_wfile``                                                         72 x INT8 storage, eight read ports, one write port
+butterfly      ``erm_butterfly``, ``erm_bfly_node``                                  three stages of four 2x2 nodes
+lane (x8)      ``erm_lane``                                                          read-modify-write pipeline, forwarding, lane spike queue, bank SRAM
+merge          ``erm_merge``                                                         8-way round-robin, spike queue SRAM, east output register
+AHB-Lite slave ``erm_ahb``                                                           fabric-side decode and response, ``fab_clk``
+bridge         ``erm_bridge``                                                        request and acknowledge handshake between the clocks
+registers      ``erm_regs``                                                          control, origin, thresholds, counters, status, bank sweep
+wrappers       ``erm_sram_2p``, ``erm_clock_gate``, ``erm_sync``, ``erm_reset_sync`` macros, ICG cells, synchronizers
+============== ===================================================================== ===================================================================
 
 Ingress
 ~~~~~~~
@@ -440,15 +439,15 @@ the routed database.
 Pins
 ~~~~
 
-=================== ====================================== ===================================
-interface           pins                                   edge
-=================== ====================================== ===================================
-event ingress       ``evt_valid``, ``evt_ready``, ``evt_data``   west, middle
-spike egress        ``spk_valid``, ``spk_ready``, ``spk_data``   east, middle
-AHB-Lite            ``ahb_*``                               south, west half
-clocks and resets   ``core_clk`` at the southwest corner, ``core_rst_n``, ``fab_clk``, ``fab_rst_n`` beside it   south
-scan                ``scan_*``                              south, between AHB and the clock pin
-=================== ====================================== ===================================
+================= ======================================================== ===========================================
+interface         pins                                                     edge
+================= ======================================================== ===========================================
+event ingress     ``evt_valid``, ``evt_ready``, ``evt_data``               west, middle
+spike egress      ``spk_valid``, ``spk_ready``, ``spk_data``               east, middle
+AHB-Lite          ``ahb_*``                                                south, west half
+clocks and resets ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n`` south, ``core_clk`` at the southwest corner
+scan              ``scan_*``                                               south, between AHB and the clock pin
+================= ======================================================== ===========================================
 
 Signals route on M2 to M7. M8 and M9 belong to the NPU grid.
 

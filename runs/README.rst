@@ -6,10 +6,10 @@ the make targets, the settings that differ from ``flow/config.mk``, the run
 times and the results. Timing is at the SS corner (0.63 V, 100 C) unless a
 record says otherwise.
 
-All four runs used the RTL of commit 509efa0 with ``CHANNELS`` = 8 and the
+The first four runs used the RTL of commit 509efa0 with ``CHANNELS`` = 8 and the
 flow scripts of commit ded004f, except that the scan ports then had 0 ps of
 outside delay in functional mode, and the reset pins' input delay was still
-taken from the mean clock arrival (changed in the commit after ded004f).
+taken from the mean clock arrival (changed in commit cc78a9f).
 WNS and TNS are setup at SS, hold is the worst corner, and area is the
 standard-cell area reported at the stage (macros aside). DRC counts wait for
 detailed routing.
@@ -21,4 +21,6 @@ channel_counts  synthesis         --        --         --        --         --  
 place_01        detailed place    +1.4      0          --        --         --     10,483     50,049 cells, 54.20% at floorplan, checks pass
 cts_01          clock tree        -1.4      -3.5       +1.0      --         --     --         84 ps sink spread, 4,802 hold buffers
 groute_01       global route      -30.1     -1,480     -24.1     0          --     --         no timing repair after routing
+place_02        detailed place    +8.2      0          --        --         --     10,234     commit 3d666b4, 6 channels, 48,047 cells, CI run
+route_02        global route      -55.0     -1,393     -23.6     0          --     --         commit 3d666b4; after the tree +1.2 setup, -1.8 hold
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -167,9 +167,12 @@ banks, which spreads the load over the lanes when ``CHANNELS`` is below 8.
 Butterfly
 ~~~~~~~~~
 
-The butterfly is the self-routing network of log2(8) = 3 stages of 2x2
-elements described in the reference papers on self-routing multistage
-networks (the banyan and omega networks with destination-tag control). Each
+The butterfly is a self-routing multistage network of log2(8) = 3 stages
+of 2x2 elements, the routing network of Kishimoto and Okumura, "Cross-connect
+method using Benes network", section 4.1, in which each element steers a
+packet by one bit of the output address that it carries. Its internal
+blocking is that of the banyan planes in "A Proposal of High Capacity
+Switching Fabric for Tbps-level IP Router", section 2. Each
 update enters at input c (its channel) and carries its bank number b as the
 destination tag. Stage 1 pairs positions that differ in bit 2 and steers by
 b[2], stage 2 pairs positions that differ in bit 1 and steers by b[1], and
@@ -178,8 +181,7 @@ s the position's steered bit equals the tag's, so after stage 3 the update
 is at output b, which feeds lane b.
 
 Two updates in one element that want the same output collide. The loser
-stays at its input (back-pressure), which is the internal blocking of the
-reference papers. The permutation of one tap never collides: the two updates
+stays at its input (back-pressure) instead of being misrouted or dropped. The permutation of one tap never collides: the two updates
 meeting at a stage-s element agree on the bits already steered, so their
 sources differ in exactly bit s, and with b = c XOR g so do their tags.
 Collisions arise only when a lane holds back and updates of the next tap meet

@@ -52,6 +52,8 @@ module erm_lane
   logic [15:0]                 l1_threshold;
   logic                        l1_near;
   logic                        l1_far;
+  logic [15:0]                 l1_near_membrane;
+  logic [15:0]                 l1_far_membrane;
 
   // L2
   logic                        l2_valid;
@@ -65,6 +67,9 @@ module erm_lane
   logic [15:0]                 l2_threshold;
   logic                        l2_near;       // distance 2, takes the first forwarding register
   logic                        l2_far;        // distance 3, takes the second forwarding register
+  logic                        l2_forward;
+  logic [15:0]                 l2_forward_membrane;
+  logic [15:0]                 l2_read_membrane;
   logic [63:0]                 l2_base;
   logic [15:0]                 l2_membrane;
   logic [16:0]                 l2_sum;
@@ -176,6 +181,19 @@ module erm_lane
   assign l1_near = l3_valid & (l3_word == l1_word);
   assign l1_far = near_valid & (near_word == l1_word);
 
+  // The forwarded membrane is selected here, so that L2 chooses only between
+  // it and the bank word ahead of the adder.
+  always_comb begin
+    l1_near_membrane = '0;
+    l1_far_membrane = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (l1_slot == 2'(s)) begin
+        l1_near_membrane = l3_word_data[16*s +: 16];
+        l1_far_membrane = near_data[16*s +: 16];
+      end
+    end
+  end
+
   // L2
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -196,12 +214,24 @@ module erm_lane
     l2_threshold <= l1_threshold;
     l2_near <= l1_near;
     l2_far <= l1_far;
+    l2_forward <= l1_near | l1_far;
+    l2_forward_membrane <= l1_near ? l1_near_membrane : l1_far_membrane;
   end
 
   // The younger write wins when both distances match. At distance 3 the
   // bank returned an unknown word, so the forward must replace it.
   assign l2_base = l2_near ? near_data : l2_far ? far_data : l2_read;
-  assign l2_membrane = l2_base[16*l2_slot +: 16];
+
+  always_comb begin
+    l2_read_membrane = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (l2_slot == 2'(s)) begin
+        l2_read_membrane = l2_read[16*s +: 16];
+      end
+    end
+  end
+
+  assign l2_membrane = l2_forward ? l2_forward_membrane : l2_read_membrane;
 
   assign l2_sum = 17'(signed'(l2_membrane)) + 17'(signed'(l2_operand)) + 17'(l2_subtract);
 

@@ -26,7 +26,8 @@ export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
-FLOW_COMMON := flow/common.tcl flow/config.mk
+FLOW_COMMON := flow/common.tcl
+COMMON_VARS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS VT_BASE VT_REPAIR LIB_GROUPS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
 
 # Run a tool with its log in build, print the log's end on failure and the
@@ -65,7 +66,7 @@ $(LIB_CACHE)/unpacked:
 # 1 SYNTHESIS
 SYNTH_VARS := RTL_FILES LIB_GROUPS DONT_USE_CELLS CLOCK_GATE_CELL TIE_HIGH TIE_LOW SYNTH_BUFFER ABC_PERIOD_PS
 $(OUT)/1_synth.sha: FORCE | $(LIB_CACHE)/unpacked
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/config.mk,$(SYNTH_VARS))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(COMMON_VARS) $(SYNTH_VARS))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.sha
 	$(call run,1_synth,yosys -c flow/synth.tcl)
@@ -74,9 +75,9 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.sha
 synth: $(OUT)/1_synth.v
 
 # 2 FLOORPLAN
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE WEIGHT_FENCE_RATIO WEIGHT_FENCE_HEIGHT BANK_CHANNEL BANK_PAIR_GAP BANK_EAST_GAP PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO TAP_CELL TAP_DISTANCE WEIGHT_FENCE_RATIO WEIGHT_FENCE_HEIGHT BANK_CHANNEL BANK_PAIR_GAP BANK_EAST_GAP PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(OUT)/2_floorplan.sha: FORCE | $(OUT)/1_synth.v
-	$(call stamp,$(OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON),$(FLOORPLAN_VARS))
+	$(call stamp,$(OUT)/1_synth.v flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON),$(COMMON_VARS) $(FLOORPLAN_VARS))
 
 $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.sha
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -86,7 +87,7 @@ floorplan: $(OUT)/2_floorplan.odb
 
 # 3 POWER GRID
 $(OUT)/3_pdn.sha: FORCE | $(OUT)/2_floorplan.odb
-	$(call stamp,$(OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),SUPPLY_PIN_LAYER)
+	$(call stamp,$(OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(COMMON_VARS) SUPPLY_PIN_LAYER)
 
 $(OUT)/3_pdn.odb: $(OUT)/3_pdn.sha
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
@@ -96,7 +97,7 @@ pdn: $(OUT)/3_pdn.odb
 
 # 4 SCAN
 $(OUT)/4_scan.sha: FORCE | $(OUT)/3_pdn.odb
-	$(call stamp,$(OUT)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON),SCAN_CORE_CHAINS PLACE_DENSITY)
+	$(call stamp,$(OUT)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON),$(COMMON_VARS) SCAN_CORE_CHAINS PLACE_DENSITY)
 
 $(OUT)/4_scan.odb: $(OUT)/4_scan.sha
 	$(call run,4_scan,$(OPENROAD) flow/scan.tcl)
@@ -106,7 +107,7 @@ scan: $(OUT)/4_scan.odb
 
 # 5 PLACEMENT
 $(OUT)/5_place.sha: FORCE | $(OUT)/4_scan.odb
-	$(call stamp,$(OUT)/4_scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),PLACE_DENSITY TIMING_CORNER)
+	$(call stamp,$(OUT)/4_scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) PLACE_DENSITY PLACE_SETUP_MARGIN TIMING_CORNER)
 
 $(OUT)/5_place.odb: $(OUT)/5_place.sha
 	$(call run,5_place,$(OPENROAD_IMAGE) flow/place.tcl)
@@ -116,7 +117,7 @@ place: $(OUT)/5_place.odb
 
 # 6 CLOCK TREE
 $(OUT)/6_cts.sha: FORCE | $(OUT)/5_place.odb
-	$(call stamp,$(OUT)/5_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),MIN_CLOCK_ROUTING_LAYER)
+	$(call stamp,$(OUT)/5_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) CTS_TRUNK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE_STEP CTS_BALANCE_BUFFER SETUP_MARGIN HOLD_MARGIN)
 
 $(OUT)/6_cts.odb: $(OUT)/6_cts.sha
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
@@ -126,13 +127,33 @@ cts: $(OUT)/6_cts.odb
 
 # 7 GLOBAL ROUTE
 $(OUT)/7_groute.sha: FORCE | $(OUT)/6_cts.odb
-	$(call stamp,$(OUT)/6_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(OUT)/6_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN HOLD_MARGIN)
 
 $(OUT)/7_groute.odb: $(OUT)/7_groute.sha
 	$(call run,7_groute,$(OPENROAD) flow/groute.tcl)
 
 .PHONY: groute
 groute: $(OUT)/7_groute.odb
+
+# 8 DETAILED ROUTE
+$(OUT)/8_droute.sha: FORCE | $(OUT)/7_groute.odb
+	$(call stamp,$(OUT)/7_groute.odb flow/droute.tcl $(FLOW_COMMON),$(COMMON_VARS) DROUTE_END_ITERATION)
+
+$(OUT)/8_droute.odb: $(OUT)/8_droute.sha
+	$(call run,8_droute,$(OPENROAD) flow/droute.tcl)
+
+.PHONY: droute
+droute: $(OUT)/8_droute.odb
+
+# 9 FILL AND FINAL DATABASE
+$(OUT)/9_final.sha: FORCE | $(OUT)/8_droute.odb
+	$(call stamp,$(OUT)/8_droute.odb flow/final.tcl $(FLOW_COMMON),$(COMMON_VARS) FILL_CELLS)
+
+$(OUT)/9_final.odb: $(OUT)/9_final.sha
+	$(call run,9_final,$(OPENROAD_IMAGE) flow/final.tcl)
+
+.PHONY: final
+final: $(OUT)/9_final.odb
 
 # CHECKS
 # Unconstrained endpoints, unmatched constraints, illegal macros and
@@ -186,3 +207,32 @@ ci-function:
 
 ci-early: $(OUT)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+# SIGN-OFF
+# The command and the own checks and simulations all run, and the target
+# fails at the end if any of them failed.
+
+# A bad input must fail, and for the reason given.
+define expect_fail
+@mkdir -p $(LOGS)
+@echo "[$(1)] $(2)"
+@if $(2) > $(LOGS)/$(1).log 2>&1; then \
+  echo "[$(1)] FAILED, the bad input passed"; exit 1; \
+elif grep -q "$(3)" $(LOGS)/$(1).log; then \
+  grep "$(3)" $(LOGS)/$(1).log | head -n 6; echo "[$(1)] rejected as expected"; \
+else \
+  tail -n 20 $(LOGS)/$(1).log; echo "[$(1)] FAILED for another reason"; exit 1; \
+fi
+endef
+
+include checks/checks.mk tests/sim.mk
+-include flow/views.mk
+
+.PHONY: signoff
+signoff: $(OUT)/9_final.odb gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	if [ $$status -ne 0 ]; then echo "[signoff] FAILED, see above"; exit 1; fi

@@ -415,8 +415,27 @@ The core is a 3:2 rectangle sized from the placed netlist at 54% starting
 utilization (standard cells, taps and macros over the core area). The ten
 macros take 9 x (8.36 x 33.6) + 8.36 x 28.0 = 2,762 um2. At 48,000 cells of
 about 0.12 um2 the cells take about 5,800 um2, so the core is about
-(2,762 + 5,800) / 0.54 = 15,900 um2, or 154 x 103 um. The outline is fixed at
-RTL freeze from the freeze netlist.
+(2,762 + 5,800) / 0.54 = 15,900 um2, or 154 x 103 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the netlist of 47,745 synthesized cells (9,314 um2
+with the macros). With 3,540 taps it fills 54.1% of the outline below, which
+is fixed from now on.
+
+========= ================= ===========
+outline   width x height     area
+========= ================= ===========
+die       166.320 x 112.320  18,681 um2
+core      162.000 x 108.000  17,496 um2
+========= ================= ===========
+
+The core is exactly 3:2 and lies 2.16 um inside the die on every side. Its
+height is a whole number of rows and its width a whole number of sites.
+Macros are moved by less than one M4 pitch, up or down, so that their pins
+sit on the M4 tracks. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Placement
 ~~~~~~~~~
@@ -451,6 +470,16 @@ clocks and resets ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n`` south
 scan              ``scan_*``                                               south, between AHB and the clock pin
 ================= ======================================================== ===========================================
 
+Along each edge the pins keep a written order, which is the one given to the
+distributor, the spike router and the fabric. On the west and east edges it
+runs from south to north: valid, ready, then data bit 0 to 63. On the south
+edge it runs from west to east: ``core_clk``, ``core_rst_n``, ``fab_clk``,
+``fab_rst_n``, ``scan_mode``, ``scan_en``, the pairs ``scan_in[i]`` and
+``scan_out[i]`` for i = 0 to 8, the AHB control pins (``hsel``, ``htrans``,
+``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``, ``hreadyout``,
+``hresp``), ``ahb_haddr`` bit 0 to 11, and the pairs ``ahb_hwdata[i]`` and
+``ahb_hrdata[i]`` for i = 0 to 31.
+
 Signals route on M2 to M7. M8 and M9 belong to the NPU grid.
 
 Timing budgets
@@ -479,12 +508,34 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at the southwest corner, and the banks and most flops lie
-toward the north and east, so the trunk runs on M6 and M7 at double width and
-spacing from the pin to the centre of the lane area, and the tree is built
-from there. SRAM clock pins hang on the register tree, balanced with their
-lane's flops, with no planned offset. Every gated leaf net is given to the
-tree builder. Insertion delay must be at most 350 ps and skew at most 80 ps,
-measured over every sequential clock pin, SRAMs included.
+toward the north and east. The tree is built in four parts.
+
+* Trunk. A BUFx24 root buffer at the ``core_clk`` pin drives the trunk net to
+  a BUFx24 tap at the centre of the bank rows. The trunk has a double width
+  and spacing rule on M6 and M7, and the tree builder adds one repeater on it.
+* Gate tap. A second BUFx24 beside the tap drives the clock pins of the eight
+  lane clock gates, so that a gated branch does not add the gate and its own
+  tree below a level of the shared tree.
+* Tree. The tree builder grows one tree from the tap for the free flops and
+  the two queue gates, one below each lane gate, and one for ``fab_clk``, with
+  leaf clusters of at most 12 sinks within 20 um and BUFx12f leaf buffers.
+  Every gated net is named to it. SRAM clock pins are taken off before and
+  joined afterwards to the leaf of their own gated net that lies nearest, so
+  they are balanced with their lane's flops and have no planned offset.
+* Balance. The tree is walked from the taps down at SS. A branch whose sinks
+  all arrive more than 45 ps (about one buffer) before the latest sink gets a
+  buffer at its top, round by round, until none is left that early.
+
+Insertion delay must be at most 350 ps and skew at most 80 ps, measured over
+every flop and SRAM clock pin. Insertion delay counts from the ``core_clk``
+pin. The driving cell's own delay ahead of the pin belongs to the NPU clock
+spine and is not counted. A clock gate's clock pin is a cell of the tree, not
+a sink, and its enable is timed by the clock gating check, so it is reported
+apart and left out of the skew.
+
+After the tree the scan chains are ordered again. Each chain keeps its flops,
+and takes them leaf branch by leaf branch, so that neighbours in a chain share
+a leaf buffer and few shift paths need hold buffers.
 
 SRAM hold
 ~~~~~~~~~

@@ -53,6 +53,38 @@ proc set_repair_vt {allowed} {
   }
 }
 
+# The kit's delay cells are barred with the other xp cells, and are freed
+# for hold repair only, where one stands in for several buffers.
+proc set_hold_cells {allowed} {
+  set cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+  if {$allowed} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
+# Setup first, then hold with margin at both corners. SLVT is offered to
+# both, and the delay cells to hold repair.
+proc repair_setup_hold {} {
+  set_repair_vt 1
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  set_hold_cells 1
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+  set_hold_cells 0
+  set_repair_vt 0
+}
+
+# A scan chain or a list of clock branches climbs the west half of its strip
+# and comes back down the east half, from entries {x y ...}.
+proc strip_order {items} {
+  set items [lsort -real -index 0 $items]
+  set half [expr {[llength $items] / 2}]
+  set up [lsort -real -increasing -index 1 [lrange $items 0 [expr {$half - 1}]]]
+  set down [lsort -real -decreasing -index 1 [lrange $items $half end]]
+  return [concat $up $down]
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
 }

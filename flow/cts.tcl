@@ -25,19 +25,98 @@ foreach inst [macros] {
   }
 }
 
-# TRUNK RULE
+# TRUNK
+# core_clk enters at the southwest corner, while the banks and most flops lie
+# east and north of it. A root buffer at the pin drives the trunk to a tap
+# buffer at the centre of the bank rows, and the tree is built from the tap,
+# so that every sink sees the same trunk.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+set port_net [[$block findBTerm core_clk] getNet]
+set trunk_net [odb::dbNet_create $block core_clk_trunk]
+set tree_net [odb::dbNet_create $block core_clk_tree]
+$trunk_net setSigType CLOCK
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root [odb::dbInst_create $block $buffer_master clock_trunk_root]
+$root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + [dbu 0.27]}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $trunk_net
+
+set bank_box ""
+foreach inst [macros] {
+  if {[string match {u_lane*} [$inst getName]]} {
+    set box [$inst getBBox]
+    if {$bank_box eq ""} {
+      set bank_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $bank_box x0 y0 x1 y1
+      set bank_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+lassign $bank_box x0 y0 x1 y1
+set tap_x [expr {($x0 + $x1) / 2}]
+set tap_y [expr {($y0 + $y1) / 2}]
+set tap [odb::dbInst_create $block $buffer_master clock_trunk_tap]
+$tap setLocation $tap_x $tap_y
+$tap setPlacementStatus PLACED
+[$tap findITerm A] connect $trunk_net
+[$tap findITerm Y] connect $tree_net
+
+# CLOCK GATES
+# The gates take the clock from a tap of their own beside the trunk tap, not
+# from the tree, since each gated branch adds the gate and a tree of its own
+# below it. The gates of the two queues drive only SRAM clock pins and stay on
+# the tree.
+set gate_net [odb::dbNet_create $block core_clk_gates]
+$gate_net setSigType CLOCK
+set gate_tap [odb::dbInst_create $block $buffer_master clock_gate_tap]
+$gate_tap setLocation $tap_x [expr {$tap_y + [dbu 0.27]}]
+$gate_tap setPlacementStatus PLACED
+[$gate_tap findITerm A] connect $trunk_net
+[$gate_tap findITerm Y] connect $gate_net
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match {u_lane*} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+  }
+}
+detailed_placement
+
 create_ndr -name clock_trunk -spacing {M6:0.064 M7:0.064} -width {M6:0.064 M7:0.064}
+assign_ndr -ndr clock_trunk -net core_clk_trunk
+assign_ndr -ndr clock_trunk -net core_clk_gates
 
 # TREE
+# Every gated net is named, so that the tree builder gives each its own tree.
+# The names go over as one plain string, as the tree builder splits it.
+set clock_nets [list core_clk_tree fab_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated getITerms]] > 1} {
+      lappend clock_nets [$gated getName]
+    }
+  }
+}
 clock_tree_synthesis \
+  -clk_nets [join $clock_nets " "] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
   -dont_use_dummy_load \
   -repair_clock_nets
-foreach clock {core_clk fab_clk} {
-  assign_ndr -ndr clock_trunk -net [[[$block findBTerm $clock] getNet] getName]
-}
 
 # Each SRAM clock pin joins the leaf net whose driver lies nearest to it,
 # among the leaves grown from the gated net it came from.
@@ -89,16 +168,232 @@ foreach entry $sram_pins {
   $iterm connect $best
 }
 
-# TIMING REPAIR
-# Port budgets count from the mean arrival once the tree is built, so the
-# constraints are read again.
+# LATENCY BALANCE
+# Gated branches hang a gate and its own tree below the taps, so their sinks
+# arrive later than the free flops, and SRAM pins differ again. The tree is
+# walked from the taps down, and a branch whose sinks all arrive earlier than
+# the latest sink by more than CTS_BALANCE_STEP gets one buffer at its top.
+# The step is about the delay of one balance buffer, so that no branch is
+# pushed past the latest sink.
+# Rounds repeat at the slow corner until no branch is that early.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 estimate_parasitics -placement
-set_repair_vt 1
-repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin 0
-set_repair_vt 0
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+# The nets below a clock net's buffers and gates
+proc branch_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend children $output
+      }
+    }
+  }
+  return $children
+}
+
+# Latest sink arrival below each clock net, by net name
+proc branch_latest {net} {
+  set latest -1e9
+  foreach child [branch_children $net] {
+    set latest [expr {max($latest, [branch_latest $child])}]
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || [string match BUF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  dict set ::branch_latest [$net getName] $latest
+  return $latest
+}
+
+proc balance_branch {net target} {
+  if {[dict get $::branch_latest [$net getName]] < $target} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta_pin $iterm]
+      }
+    }
+    set name clock_balance_$::balance_count
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $loads -buffer_name $name -net_name $name
+    incr ::balance_count
+    return
+  }
+  foreach child [branch_children $net] {
+    balance_branch $child $target
+  }
+}
+
+set ::balance_count 0
+for {set round 0} {$round < 8} {incr round} {
+  set ::branch_latest [dict create]
+  set tops [list [$block findNet core_clk_tree] [$block findNet core_clk_gates]]
+  set latest -1e9
+  foreach top $tops {
+    set latest [expr {max($latest, [branch_latest $top])}]
+  }
+  set before $::balance_count
+  foreach top $tops {
+    foreach child [branch_children $top] {
+      balance_branch $child [expr {$latest - $::env(CTS_BALANCE_STEP)}]
+    }
+  }
+  puts [format "balance round %d: latest sink %.1f ps, %d buffers" $round $latest [expr {$::balance_count - $before}]]
+  if {$::balance_count == $before} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Within each
+# chain the flops are now taken branch by branch, so that neighbours in a
+# chain share a leaf buffer and few shift paths cross between branches, which
+# would need hold buffers.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The scan input of the next flop, through buffers that repair put on the net
+proc next_scan_pin {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# The load on the last flop's output that leads to scan_out
+proc tail_load {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      if {[tail_load [[[$iterm getInst] findITerm Y] getNet] $port] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+set chain_count [expr {$::env(SCAN_CORE_CHAINS) + 1}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port [format {scan_in\[%d\]} $chain]
+  set out_port [format {scan_out\[%d\]} $chain]
+  set head [[$block findBTerm $in_port] getNet]
+  set head_pin [next_scan_pin $head]
+  set head_net [$head_pin getNet]
+  set flops {}
+  set pin $head_pin
+  while {$pin ne ""} {
+    set inst [$pin getInst]
+    lappend flops $inst
+    set last_net [[$inst findITerm QN] getNet]
+    set pin [next_scan_pin $last_net]
+    if {[llength $flops] > 5000} {
+      error "scan chain $chain does not end"
+    }
+  }
+  set tail [tail_load $last_net $out_port]
+  if {$tail eq ""} {
+    error "scan chain $chain: the last flop does not reach $out_port"
+  }
+
+  # Branches in the order of their centres, then flops within each branch
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {name members} $branches {
+    set x 0.0
+    set y 0.0
+    set located {}
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      lappend located [list $inst_x $inst_y $inst]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] [strip_order $located]]
+  }
+  set order {}
+  foreach centre [strip_order $centres] {
+    foreach flop [lindex $centre 2] {
+      lappend order [lindex $flop 2]
+    }
+  }
+
+  set previous $head_net
+  foreach inst $order {
+    set scan_pin [$inst findITerm SI]
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {[$tail getNet] ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+  }
+  puts [format "scan chain %d: %d flops in %d clock branches" $chain [llength $order] [dict size $branches]]
+}
+
+# Buffers that drove only scan inputs are left without loads.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[is_buffer $inst] && ![string match clk* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Port budgets count from the mean arrival once the tree is built, so the
+# constraints were read again above.
+estimate_parasitics -placement
+repair_setup_hold
 detailed_placement
 check_placement -verbose
 

@@ -8,9 +8,8 @@ apply_dont_use
 set block [ord::get_db_block]
 
 # CORE SIZE
-# Cells, taps and macros fill CORE_UTILIZATION percent of a 3:2 core. The
-# height is a whole number of 2.16 um steps (eight rows, on the M4 pitch), so
-# that a macro flush with the north edge keeps its pins on the M4 tracks.
+# Cells, taps and macros fill CORE_UTILIZATION percent of a 3:2 core. Once
+# the outline is frozen, CORE_WIDTH and CORE_HEIGHT give it instead.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,19 +21,23 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row_height 0.27
+set site_width 0.054
 set tap_area [expr {0.108 * $row_height}]
-set height_step 2.16
-set width_step 0.432
 
 # The tap count follows the core, so the size is found in a few rounds.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 for {set round 0} {$round < 4} {incr round} {
-  set core_height [expr {$height_step * round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step)}]
-  set core_width [expr {$core_area / $core_height}]
+  set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
+  set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
   set taps [expr {($core_height / $row_height) * (ceil($core_width / (2.0 * $::env(TAP_DISTANCE))) + 2)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
-set core_width [expr {$width_step * round($core_area / $core_height / $width_step)}]
+puts [format "outline for %s%% utilization: core %.3f x %.3f um" $::env(CORE_UTILIZATION) $core_width $core_height]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  puts [format "frozen outline: core %.3f x %.3f um" $core_width $core_height]
+}
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
@@ -64,9 +67,19 @@ proc find_macro {prefix} {
   return [lindex $found 0]
 }
 
-proc place_macro_at {inst x y orient} {
+# A macro is moved by less than one M4 pitch, up or down as given, so that
+# its pins sit on the M4 tracks.
+proc place_macro_at {inst x y orient {shift up}} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pitch [dbu 0.048]
+  set offset [expr {($pin_y - [dbu 0.012]) % $pitch}]
+  if {$offset != 0} {
+    set move [expr {$shift eq "up" ? $pitch - $offset : -$offset}]
+    $inst setLocation [dbu $x] [expr {[dbu $y] + $move}]
+  }
   $inst setPlacementStatus FIRM
   set halo [dbu $::env(MACRO_HALO)]
   $inst setHalo $halo $halo $halo $halo 0
@@ -106,7 +119,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   if {$bank < 4} {
     place_macro_at $inst $x $core_y0 [expr {$bank % 2 ? "R0" : "MY"}]
   } else {
-    place_macro_at $inst $x [expr {$core_y1 - $bank_height}] [expr {$bank % 2 ? "MX" : "R180"}]
+    place_macro_at $inst $x [expr {$core_y1 - $bank_height}] [expr {$bank % 2 ? "MX" : "R180"}] down
   }
 }
 
@@ -152,22 +165,23 @@ puts [format "weight file: %d cells, %.1f um2, fence %.2f x %.2f um at (%.2f, %.
   [llength $weight_cells] $weight_area $fence_width $fence_height $fence_x0 $fence_y0]
 
 # PINS
-# core_clk takes the southwest corner, the resets and fab_clk follow it, then
-# the scan pins and the AHB pins over the rest of the west half.
+# The pins follow the written order. core_clk takes the southwest corner, and
+# the rest of the south edge runs from the resets and scan pins to the AHB
+# pins over the west half. Events enter and spikes leave at mid height.
+source flow/pin_order.tcl
 proc south {from to} {
   return "bottom:[expr {$::core_x0 + $from}]-[expr {$::core_x0 + $to}]"
 }
 set pin_reach 25.0
 set ahb_end [expr {$core_width / 2.0}]
 set_io_pin_constraint -pin_names {core_clk} -region [south 0.5 1.5]
-set_io_pin_constraint -pin_names {core_rst_n fab_clk fab_rst_n} -region [south 1.5 5.0]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region [south 5.0 16.0]
-set_io_pin_constraint -pin_names [get_ports {ahb_*}] -region [south 16.0 $ahb_end]
-set_io_pin_constraint -pin_names [get_ports {evt_*}] \
-  -region "left:[expr {$middle - $pin_reach}]-[expr {$middle + $pin_reach}]"
-set_io_pin_constraint -pin_names [get_ports {spk_*}] \
-  -region "right:[expr {$middle - $pin_reach}]-[expr {$middle + $pin_reach}]"
+set_io_pin_constraint -pin_names [lrange $::pin_order(south) 1 end] -region [south 1.5 $ahb_end] -group -order
+set_io_pin_constraint -pin_names $::pin_order(west) \
+  -region "left:[expr {$middle - $pin_reach}]-[expr {$middle + $pin_reach}]" -group -order
+set_io_pin_constraint -pin_names $::pin_order(east) \
+  -region "right:[expr {$middle - $pin_reach}]-[expr {$middle + $pin_reach}]" -group -order
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
 # REPORT
 set tap_count 0
 foreach inst [$block getInsts] {

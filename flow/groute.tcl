@@ -7,15 +7,37 @@ set_parasitics
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+set report_dir $results/reports
+file mkdir $report_dir
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set report_dir $results/reports
-file mkdir $report_dir
+pin_access
 global_route -congestion_report_file $report_dir/7_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# Slew and load first, then setup and hold with margin at both corners. Each
+# round is legalized and only the changed nets are routed again.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_setup_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
+check_placement -verbose
+global_connect
 
 # REPORTS
 estimate_parasitics -global_routing
 report_stage_timing $report_dir 7_groute
+report_design_area
+report_cell_usage -file $report_dir/7_groute_cells.rpt
 
 save_stage 7_groute

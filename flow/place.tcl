@@ -31,12 +31,17 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # REPAIR AND LEGALIZATION
+# The functional constraints hold scan_en at 0, and repair_design leaves a
+# constant net alone, so the case analysis is lifted while the scan enable
+# net, with a load on every flop, gets its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 set_repair_vt 1
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
 set_repair_vt 0
 detailed_placement
 check_placement -verbose

@@ -111,17 +111,8 @@ foreach inst $scan_flops {
 }
 
 # CHAIN ORDER
-# A chain covers one vertical strip. It climbs the west half of the strip and
-# comes back down the east half, so that both ends lie near the south edge,
-# where the scan pins are.
-proc strip_order {flops} {
-  set flops [lsort -real -index 0 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set up [lsort -real -increasing -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set down [lsort -real -decreasing -index 1 [lrange $flops $half end]]
-  return [concat $up $down]
-}
-
+# A chain covers one vertical strip, so that both ends lie near the south
+# edge, where the scan pins are.
 set chains {}
 set core_flops [lsort -real -index 0 [dict get $domains core_clk]]
 set count [llength $core_flops]

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/shunde_erm/1_synth.v"
-odb = "build/shunde_erm/6_final.odb"
-gds = "build/shunde_erm/6_final.gds"
+odb = "build/shunde_erm/9_final.odb"
+gds = "build/shunde_erm/9_final.gds"
 
 # MODES
 [[mode]]

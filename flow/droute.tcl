@@ -1,0 +1,29 @@
+source flow/common.tcl
+
+load_stage 7_groute
+set report_dir $results/reports
+file mkdir $report_dir
+
+# DETAILED ROUTE
+# Signals and clocks stay on M2 to M7, since M8 and M9 carry the NPU grid.
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $report_dir/8_droute_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# The kit's technology LEF has no antenna rules, so this reports zero
+# violations by construction.
+check_antennas -report_file $report_dir/8_droute_antennas.rpt
+
+set violations 0
+if {[file exists $report_dir/8_droute_drc.rpt]} {
+  set channel [open $report_dir/8_droute_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "detailed route: $violations violations"
+
+save_stage 8_droute

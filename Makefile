@@ -200,7 +200,7 @@ SIGNOFF_CONFIG := signoff/shunde_erm.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
+ci: ci-function reset-x ci-flow ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)

@@ -203,7 +203,7 @@ SIGNOFF_JOBS ?= 8
 ci: ci-function reset-x ci-flow ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 ci-early: $(OUT)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)

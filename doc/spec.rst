@@ -124,7 +124,9 @@ ANDed with the ``core_rst_n`` pin, so it is low in every cycle in which the
 core reset is applied. An accepted event is held in an input register and
 written into the event queue, a 128 x 64 two-port SRAM used as a circular
 buffer. The remapper reads the queue through a prefetch register, so that a
-new event is ready in the cycle after the last tap of the previous one.
+new event is ready in the cycle after the last tap of the previous one when
+that event has two or more taps. After an event with a single tap the next
+one usually starts a cycle later.
 The queue holds at least 128 events. The queue never reads an entry in the
 cycle in which it is written.
 

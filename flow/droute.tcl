@@ -6,9 +6,9 @@ file mkdir $report_dir
 
 # DETAILED ROUTE
 # Signals and clocks stay on M2 to M7, since M8 and M9 carry the NPU grid.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report_dir/8_droute_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \
   -drc_report_iter_step 10 \

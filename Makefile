@@ -226,7 +226,7 @@ fi
 endef
 
 include checks/checks.mk tests/sim.mk
--include flow/views.mk
+include flow/views.mk
 
 .PHONY: signoff
 signoff: $(OUT)/9_final.odb gds views

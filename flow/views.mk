@@ -1,0 +1,42 @@
+# 9 EXTRACTION
+$(OUT)/9_extract.sha: FORCE | $(OUT)/9_final.odb
+	$(call stamp,$(OUT)/9_final.odb flow/extract.tcl $(FLOW_COMMON),$(COMMON_VARS))
+
+$(OUT)/9_final_SS.spef $(OUT)/9_final_FF.spef $(OUT)/9_final.def &: $(OUT)/9_extract.sha
+	$(call run,9_extract,$(OPENROAD) flow/extract.tcl)
+
+.PHONY: extract
+extract: $(OUT)/9_final_SS.spef $(OUT)/9_final_FF.spef $(OUT)/9_final.def
+
+# 9 GDS
+# The register file macros have no layout in the kit and stream as empty cells.
+PYTHON_EXE ?= python3
+export CELL_GDS = $(foreach vt,$(VT_BASE) $(VT_REPAIR),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = $(MACRO_NAMES)
+
+$(OUT)/9_gds.sha: FORCE | $(OUT)/9_final.def
+	$(call stamp,$(OUT)/9_final.def flow/gds.py,$(COMMON_VARS) CELL_GDS GDS_ALLOW_EMPTY)
+
+$(OUT)/9_final.gds: $(OUT)/9_gds.sha
+	$(call run,9_gds,$(PYTHON_EXE) flow/gds.py)
+
+.PHONY: gds
+gds: $(OUT)/9_final.gds
+
+# 9 VIEWS
+$(OUT)/9_abstract.sha: FORCE | $(OUT)/9_final.odb
+	$(call stamp,$(OUT)/9_final.odb flow/views.tcl $(FLOW_COMMON),$(COMMON_VARS))
+
+$(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v &: $(OUT)/9_abstract.sha
+	$(call run,9_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+
+MODEL_CORNERS := SS FF
+
+$(MODEL_CORNERS:%=$(OUT)/9_model_%.sha): $(OUT)/9_model_%.sha: FORCE | $(OUT)/9_final_%.spef $(LIB_CACHE)/unpacked
+	$(call stamp,$(OUT)/9_final.odb $(OUT)/9_final_$*.spef flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS))
+
+$(MODEL_CORNERS:%=$(OUT)/9_final_%.lib): $(OUT)/9_final_%.lib: $(OUT)/9_model_%.sha
+	$(call run,9_model_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+
+.PHONY: views
+views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib)

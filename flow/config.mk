@@ -76,5 +76,7 @@ export PLACE_SETUP_MARGIN = 50
 export TIMING_CORNER = SS
 
 # FILL
-export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Each flavour needs its own fillers, since a filler must match the implant of
+# its neighbours.
+FILL_MASTERS = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(VT_BASE) $(VT_REPAIR),$(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))

@@ -66,7 +66,8 @@ gives what has been run so far.
        and every gated leaf net is given to the tree builder.
      - insertion delay and skew script at SS and FF after the tree and on
        the routed database
-     - not run
+     - Route 03: FF passes (238.9 ps, 66.0 ps), SS passes insertion
+       (345.5 ps) and misses skew (89.0 ps), open
    * - R6
      - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
        clock-to-output. A buffer sized at SS gives only 17 ps at FF.
@@ -75,7 +76,8 @@ gives what has been run so far.
        timed inputs a macro), and the bank channels leave room for about
        2,000 delay cells.
      - FF hold in sign-off timing, hold cell count in the run records
-     - not run
+     - Route 03: FF hold +1.9 ps in functional mode, 1,714 hold cells,
+       passes
    * - R7
      - The plan rejected every setting below 8 channels, but 7 channels
        meets the limit with the 9-cycle ideal.

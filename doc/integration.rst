@@ -57,8 +57,11 @@ Scan
 ----
 
 There are eight ``core_clk`` chains (``scan_in[0]`` to ``scan_in[7]``) and
-one ``fab_clk`` chain (``scan_in[8]``). Each chain inverts an even number of
-times, so ``scan_out[i]`` repeats ``scan_in[i]`` after the chain length.
+one ``fab_clk`` chain (``scan_in[8]``). The scan flops have only an inverted
+output, so a chain inverts once for each flop. The core chains hold 1,317
+flops each and return ``scan_in[i]`` inverted, and the ``fab_clk`` chain
+holds 116 and returns it as it was (Route 03).
 ``scan_mode`` = 1 holds the clock gates open, and ``scan_en`` = 1 selects the
-shift path. Shift runs at 200 MHz on both clocks. The chain lengths are in
-the scan shift simulation's log.
+shift path. Shift runs at 200 MHz on both clocks. The scan shift
+simulation traces the chains in the final netlist and reports their
+lengths.

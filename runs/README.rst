@@ -11,8 +11,10 @@ flow scripts of commit ded004f, except that the scan ports then had 0 ps of
 outside delay in functional mode, and the reset pins' input delay was still
 taken from the mean clock arrival (changed in commit cc78a9f).
 WNS and TNS are setup at SS, hold is the worst corner, and area is the
-standard-cell area reported at the stage (macros aside). DRC counts wait for
-detailed routing.
+standard-cell area reported at the stage (macros aside). From Route 03 on the
+figures are the ``signoff`` command's, on its own extraction, and DRC is the
+router's count and the kit deck's judged markers. ``signoff.csv`` holds the
+main figures of Route 03, which the command's ``record`` check compares.
 
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================
 record          stage reached     WNS ps    TNS ps     hold ps   overflow   DRC    area um2   note
@@ -23,4 +25,6 @@ cts_01          clock tree        -1.4      -3.5       +1.0      --         --  
 groute_01       global route      -30.1     -1,480     -24.1     0          --     --         no timing repair after routing
 place_02        detailed place    +8.2      0          --        --         --     10,234     commit 3d666b4, 6 channels, 48,047 cells, CI run
 route_02        global route      -55.0     -1,393     -23.6     0          --     --         commit 3d666b4; after the tree +1.2 setup, -1.8 hold
+cts_03          clock tree        +4.1      0          +9.9      --         --     --         trials on commit 5edb83c; 386 hold cells, 66 ps skew
+route_03        sign-off          +27.7     0          +1.9      0          0      8,063      commit 50afb3d, func mode; shift mode and the misses in pending
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -19,11 +19,11 @@ set_max_delay 889 -ignore_clock_latency -from [get_cells {u_bridge.rdata* u_brid
 set_false_path -hold -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -to [get_clocks fab_clk]
 
 # RESETS
-# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
-set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready, bounded by one period of the mode
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
 set_false_path -hold -from [get_ports core_rst_n]
-# fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
-set_max_delay 889 -ignore_clock_latency -from [get_ports fab_rst_n]
+# fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer, bounded by one period of the mode
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports fab_rst_n]
 # fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
 set_false_path -hold -from [get_ports fab_rst_n]

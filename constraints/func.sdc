@@ -56,4 +56,7 @@ set_input_delay {*}$fab_arrival -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fab_arrival -max 200 [get_ports {scan_out[8]}]
 set_output_delay {*}$fab_arrival -min 0 [get_ports {scan_out[8]}]
 
+# RESET BOUND
+# The asynchronous reset pins are bounded by one period of core_clk.
+set reset_bound 889
 source constraints/crossings.sdc

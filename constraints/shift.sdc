@@ -45,4 +45,7 @@ set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$fab_arrival -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fab_arrival -min 0 -add_delay [get_ports scan_en]
 
+# RESET BOUND
+# The asynchronous reset pins are bounded by one period of the shift clock.
+set reset_bound 5000
 source constraints/crossings.sdc

@@ -311,8 +311,8 @@ proc tail_load {net port} {
 
 set chain_count [expr {$::env(SCAN_CORE_CHAINS) + 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set in_port [format {scan_in\[%d\]} $chain]
-  set out_port [format {scan_out\[%d\]} $chain]
+  set in_port [format {scan_in[%d]} $chain]
+  set out_port [format {scan_out[%d]} $chain]
   set head [[$block findBTerm $in_port] getNet]
   set head_pin [next_scan_pin $head]
   set head_net [$head_pin getNet]

@@ -165,17 +165,24 @@ puts [format "weight file: %d cells, %.1f um2, fence %.2f x %.2f um at (%.2f, %.
   [llength $weight_cells] $weight_area $fence_width $fence_height $fence_x0 $fence_y0]
 
 # PINS
-# The pins follow the written order. core_clk takes the southwest corner, and
-# the rest of the south edge runs from the resets and scan pins to the AHB
-# pins over the west half. Events enter and spikes leave at mid height.
+# The pins follow the written order. core_clk takes the southwest corner, the
+# resets and fab_clk sit beside it, then the scan pins, then the AHB pins over
+# the west half. Events enter and spikes leave at mid height.
 source flow/pin_order.tcl
 proc south {from to} {
   return "bottom:[expr {$::core_x0 + $from}]-[expr {$::core_x0 + $to}]"
 }
 set pin_reach 25.0
 set ahb_end [expr {$core_width / 2.0}]
+set south_scan [lsearch -exact $::pin_order(south) scan_mode]
+set south_ahb [lsearch -exact $::pin_order(south) ahb_hsel]
 set_io_pin_constraint -pin_names {core_clk} -region [south 0.5 1.5]
-set_io_pin_constraint -pin_names [lrange $::pin_order(south) 1 end] -region [south 1.5 $ahb_end] -group -order
+set_io_pin_constraint -pin_names [lrange $::pin_order(south) 1 [expr {$south_scan - 1}]] \
+  -region [south 1.5 5.0] -group -order
+set_io_pin_constraint -pin_names [lrange $::pin_order(south) $south_scan [expr {$south_ahb - 1}]] \
+  -region [south 5.0 16.0] -group -order
+set_io_pin_constraint -pin_names [lrange $::pin_order(south) $south_ahb end] \
+  -region [south 16.0 $ahb_end] -group -order
 set_io_pin_constraint -pin_names $::pin_order(west) \
   -region "left:[expr {$middle - $pin_reach}]-[expr {$middle + $pin_reach}]" -group -order
 set_io_pin_constraint -pin_names $::pin_order(east) \

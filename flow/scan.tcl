@@ -133,13 +133,13 @@ foreach flops $chains {
   if {![llength $flops]} {
     error "scan chain $chain is empty"
   }
-  set previous [port_net [format {scan_in\[%d\]} $chain]]
+  set previous [port_net [format {scan_in[%d]} $chain]]
   foreach flop $flops {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
   }
-  set out [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set out [$block findBTerm [format {scan_out[%d]} $chain]]
   set tie_net [$out getNet]
   $out disconnect
   $out connect $previous

@@ -55,7 +55,7 @@ opt_clean -purge
 
 # TIES AND BUFFERS
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
-splitnets -ports
+splitnets
 insbuf -buf {*}$::env(SYNTH_BUFFER)
 opt_clean -purge
 

@@ -133,7 +133,9 @@ proc expect_macro {inst edge orients what} {
   set box [$inst getBBox]
   set name [plain [$inst getName]]
   set flush [dict get {west xMin south yMin north yMax east xMax} $edge]
-  if {[$box $flush] != [$::core $flush]} {
+  # The floorplan moves a macro by less than one M4 pitch to put its pins on
+  # the tracks.
+  if {abs([um [$box $flush]] - [um [$::core $flush]]) >= 0.048} {
     fail "$name is not flush with the $edge core edge"
   } elseif {[$inst getOrient] ni $orients} {
     fail "$name is [$inst getOrient], expected $orients ($what)"
@@ -387,7 +389,7 @@ if {$port_count != $chain_count} {
   fail "$port_count scan_in ports, expected $chain_count chains"
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set bterm [$block findBTerm [format {scan_in\[%d\]} $chain]]
+  set bterm [$block findBTerm [format {scan_in[%d]} $chain]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "chain $chain has no scan_in port"
     continue

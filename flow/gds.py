@@ -112,6 +112,7 @@ for name in empty:
     if name not in allowed_empty:
         failures.append(f"cell {name} has no GDS")
 
+cut_indexes = [index for index in check.layer_indexes() if check.get_info(index).layer in cut_layers]
 shape_counts = {}
 for index in check.layer_indexes():
     number = check.get_info(index).layer
@@ -136,8 +137,7 @@ for name, count in sorted(signal_vias.items()):
     if cell is None or placed.get(cell.name, 0) < count:
         failures.append(f"via {name}: {count} in the DEF nets, {placed.get('VIA_' + name, 0)} in the GDS")
         continue
-    cuts = [index for index in check.layer_indexes() if check.get_info(index).layer in cut_layers]
-    if all(cell.shapes(index).is_empty() for index in cuts):
+    if all(cell.shapes(index).is_empty() for index in cut_indexes):
         failures.append(f"via {name} has no cut")
 
 for failure in failures:

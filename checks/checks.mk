@@ -2,7 +2,9 @@
 FINAL_DB ?= $(OUT)/9_final.odb
 SPEF_SS ?= $(OUT)/9_final_SS.spef
 SPEF_FF ?= $(OUT)/9_final_FF.spef
-export FINAL_DB SPEF_SS SPEF_FF
+# The weight-file report names the commit of the checkout that ran it.
+RUN_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
+export FINAL_DB SPEF_SS SPEF_FF RUN_COMMIT
 
 OWN_CHECKS := utilization clock_tree_SS clock_tree_FF slvt_share weight_region pins
 OWN_CHECK_TIMEOUT ?= 1800
@@ -36,6 +38,14 @@ own-checks: own-checks-run
 	fi
 	@echo "[own_checks] passed, figures in $(OUT)/reports/own_checks.txt"
 
+# PIN TABLES
+# The pins check writes the pin tables of the final database to
+# reports/pin_order.rst and fails while doc/pin_order.rst differs from
+# them. This renews the copy after a change of the pin plan.
+.PHONY: pin-doc
+pin-doc: $(OUT)/reports/pin_order.rst
+	cp $< doc/pin_order.rst
+
 # BAD INPUTS
 # Each check must reject a transformed copy of the final database, and for
 # the reason given. The clock tree check must also refuse to run without its
@@ -58,3 +68,4 @@ own-checks-bad: $(FINAL_DB)
 	$(call expect_fail,bad_weight_region,FINAL_DB=$(BAD)/weight_cell_far.odb $(BAD_CHECK) checks/weight_region.tcl,^FAIL weight_region: the bounding box holds)
 	$(call run,bad_clock_pin_moved,BAD_DB=$(BAD)/clock_pin_moved.odb $(OPENROAD) tests/cases/checks/clock_pin_moved.tcl)
 	$(call expect_fail,bad_pins,FINAL_DB=$(BAD)/clock_pin_moved.odb $(BAD_CHECK) checks/pins.tcl,^FAIL pins: core_clk is .* from the southwest die corner)
+	$(call expect_fail,bad_pin_doc,FINAL_DB=$(BAD)/clock_pin_moved.odb $(BAD_CHECK) checks/pins.tcl,^FAIL pins: doc/pin_order.rst differs from the database at line)

@@ -17,13 +17,18 @@ layout              ``9_final.gds``              streamed with the platform's la
 abstract            ``9_final.lef``              outline, pins, obstructions on M1 to M7
 netlist             ``9_final.v``                for simulation, without fillers and taps
 LVS netlist         ``9_final_lvs.v``            every instance, with supply pins
-timing, slow        ``9_final_SS.lib``           SS, 0.63 V, 100 C
-timing, fast        ``9_final_FF.lib``           FF
+timing, slow        ``9_final_SS.lib``           functional mode at SS, 0.63 V, 100 C
+timing, fast        ``9_final_FF.lib``           functional mode at FF
+shift, slow         ``9_final_shift_SS.lib``     scan shift mode at SS
+shift, fast         ``9_final_shift_FF.lib``     scan shift mode at FF
 parasitics          ``9_final_SS.spef``,         from the routed database
                     ``9_final_FF.spef``
 constraints         ``constraints/func.sdc``,    by mode, in ps and fF
                     ``constraints/shift.sdc``
-weight-file report  ``reports/weight_region.rpt`` placed box of the weight file's cells
+weight-file report  ``reports/weight_region.rpt`` placed box of the weight file's cells,
+                                                 the lanes beside it, database and commit
+pin tables          ``reports/pin_order.rst``    each edge's pins with layer and offset,
+                                                 copied to the Shunde-ERM pin order document
 =================== =========================== ==============================================
 
 Each timing model is written in an OpenROAD session of its own corner,

@@ -12,6 +12,16 @@ proc read_technology {} {
 # The kit's cell libraries come first, so that the session's units are
 # picoseconds and femtofarads as the constraints assume. The macros have only
 # a typical view, which serves every corner.
+# With several corners loaded, one read_spef without -corner gave hold
+# figures unlike the command's: on the Route 04 database after its ECO, FF
+# hold read -4.6 ps that way against the command's +0.8 ps, and +0.81 ps
+# with the SPEF read once for each corner. Every SPEF is read that way.
+proc read_spef_corners {file corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
+
 proc read_timing_libraries {corners} {
   suppress_message STA 1212
   if {[llength $corners] > 1} {

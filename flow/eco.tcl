@@ -26,7 +26,7 @@ puts "ECO: $renamed nets renamed"
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/8_eco_routed.spef
-read_spef $results/8_eco_routed.spef
+read_spef_corners $results/8_eco_routed.spef {SS FF}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 puts "ECO: before"

@@ -32,11 +32,20 @@ $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v &: $(OUT)/9_abstract.sh
 
 MODEL_CORNERS := SS FF
 
+# Functional models are 9_final_SS.lib and 9_final_FF.lib, the scan shift
+# models 9_final_shift_SS.lib and 9_final_shift_FF.lib.
 $(MODEL_CORNERS:%=$(OUT)/9_model_%.sha): $(OUT)/9_model_%.sha: FORCE | $(OUT)/9_final_%.spef $(LIB_CACHE)/unpacked
 	$(call stamp,$(OUT)/9_final.odb $(OUT)/9_final_$*.spef flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS))
 
 $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib): $(OUT)/9_final_%.lib: $(OUT)/9_model_%.sha
-	$(call run,9_model_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call run,9_model_$*,VIEW=$* MODE=func $(OPENROAD) flow/views.tcl)
+
+$(MODEL_CORNERS:%=$(OUT)/9_model_shift_%.sha): $(OUT)/9_model_shift_%.sha: FORCE | $(OUT)/9_final_%.spef $(LIB_CACHE)/unpacked
+	$(call stamp,$(OUT)/9_final.odb $(OUT)/9_final_$*.spef flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS))
+
+$(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib): $(OUT)/9_final_shift_%.lib: $(OUT)/9_model_shift_%.sha
+	$(call run,9_model_shift_$*,VIEW=$* MODE=shift $(OPENROAD) flow/views.tcl)
 
 .PHONY: views
-views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib)
+views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v \
+  $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib) $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib)

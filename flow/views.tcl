@@ -24,8 +24,15 @@ if {$view eq "abstract"} {
 }
 
 # TIMING MODEL
-# Each corner is modelled in a session of its own, because with several
-# corners loaded the fast model gets the slow clock-to-output.
+# Each corner and mode is modelled in a session of its own, because with
+# several corners loaded the fast model gets the slow clock-to-output. The
+# functional model keeps the names 9_final_SS.lib and 9_final_FF.lib; the
+# scan shift model is 9_final_shift_SS.lib and 9_final_shift_FF.lib.
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  error "MODE must be func or shift, not $mode"
+}
+set model [expr {$mode eq "func" ? $view : "shift_$view"}]
 set spef_variable FINAL_SPEF_$view
 set spef [expr {[info exists ::env($spef_variable)] ? $::env($spef_variable) : "$results/9_final_$view.spef"}]
 read_timing_libraries [list $view]
@@ -37,8 +44,8 @@ report_parasitic_annotation
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/$mode.sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
-write_timing_model -library_name ${design}_$view -cell_name $design $results/9_final_$view.lib
+write_timing_model -library_name ${design}_$model -cell_name $design $results/9_final_$model.lib

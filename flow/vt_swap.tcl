@@ -31,7 +31,7 @@ read_timing_libraries {SS FF}
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/8_vt_routed.spef
-read_spef $results/8_vt_routed.spef
+read_spef_corners $results/8_vt_routed.spef {SS FF}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 puts "VT swap: before"

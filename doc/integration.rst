@@ -8,55 +8,109 @@ needs beyond the ports and registers of the Shunde-ERM interface document.
 Views
 -----
 
-``make views`` and ``make gds`` build every view from the routed database.
+``make views`` and ``make gds`` build every view from the routed database
+into the build folder; ``make signoff`` builds them all.
 
-=================== =========================== ==============================================
-view                file in the build folder     contents
-=================== =========================== ==============================================
-layout              ``9_final.gds``              streamed with the platform's layer map
-abstract            ``9_final.lef``              outline, pins, obstructions on M1 to M7
-netlist             ``9_final.v``                for simulation, without fillers and taps
-LVS netlist         ``9_final_lvs.v``            every instance, with supply pins
-timing, slow        ``9_final_SS.lib``           functional mode at SS, 0.63 V, 100 C
-timing, fast        ``9_final_FF.lib``           functional mode at FF
-shift, slow         ``9_final_shift_SS.lib``     scan shift mode at SS
-shift, fast         ``9_final_shift_FF.lib``     scan shift mode at FF
-parasitics          ``9_final_SS.spef``,         from the routed database
+=================== ================================ ==============================================
+view                file in the build folder         contents
+=================== ================================ ==============================================
+layout              ``9_final.gds``                  streamed with the platform's layer map
+abstract            ``9_final.lef``                  outline, pins, obstructions on M1 to M7
+netlist             ``9_final.v``                    for simulation, without fillers and taps
+LVS netlist         ``9_final_lvs.v``                every instance, with supply pins
+timing, slow        ``9_final_SS.lib``               functional mode at SS, 0.63 V, 100 C
+timing, fast        ``9_final_FF.lib``               functional mode at FF
+shift, slow         ``9_final_shift_SS.lib``         scan shift mode at SS
+shift, fast         ``9_final_shift_FF.lib``         scan shift mode at FF
+parasitics          ``9_final_SS.spef``,             from the routed database
                     ``9_final_FF.spef``
-constraints         ``constraints/func.sdc``,    by mode, in ps and fF
+constraints         ``constraints/func.sdc``,        by mode, times in ps, capacitance in fF
                     ``constraints/shift.sdc``
-weight-file report  ``reports/weight_region.rpt`` placed box of the weight file's cells,
-                                                 the lanes beside it, database and commit
-pin tables          ``reports/pin_order.rst``    each edge's pins with layer and offset,
-                                                 copied to the Shunde-ERM pin order document
-=================== =========================== ==============================================
+weight-file report  ``reports/weight_region.rpt``    placed box of the weight file's cells, the
+                                                     lanes beside it, database and commit
+pin tables          ``reports/pin_order.rst``        each edge's pins with layer and offset
+=================== ================================ ==============================================
 
-Each timing model is written in an OpenROAD session of its own corner,
-from constraints without the driving cells, so that the clock port's
+The netlists keep the RTL's vector ports. The GDS holds the decap and
+filler cells that close every free site of the rows; the kit has no metal
+fill rules, and the flow draws no metal fill. The register-file macros
+have no layout in the kit and stream as empty cells of their outline.
+
+Each timing model is written in an OpenROAD session of its own corner
+and mode, from that mode's constraints without the driving cells, so that the clock port's
 driver is not counted into every arc. The kit's extraction rules hold one
-RC corner, so both SPEF files carry the same parasitics. The register-file
+RC corner, so both SPEF files carry the same parasitics. The functional
+models hold ``scan_mode`` and ``scan_en`` at 0 and time both clocks at
+their functional periods; the shift models hold ``scan_mode`` at 1, leave
+``scan_en`` free and time both clocks at 5 ns, with the scan ports'
+budgets. The register-file
 macros have only a typical Liberty view, and every figure that rests on it
 is an estimate.
 
 Outline and pins
 ----------------
 
-The die is 168.480 x 112.320 um (3:2) and the core 162.000 x 108.000 um. Pins on
-the west and east edges are on M4, pins on the south edge on M5, in the
-order given in the Pins section of the Shunde-ERM specification. The
-supply pins are the M7 straps of ``VDD`` and ``VSS``. The block draws
-nothing on M8 and M9, which the NPU grid owns, and the grid lands on the
-M7 straps.
+The die is 168.480 x 112.320 um (3:2) and the core 162.000 x 108.000 um.
+Pins on the west and east edges are on M4, pins on the south edge on M5,
+in the order given in the Pins section of the Shunde-ERM specification:
+the event stream on the west edge, the spike stream on the east edge, and
+the clocks, resets, scan and AHB pins on the south edge, with
+``core_clk`` first, 4.7 um from the southwest corner. The Shunde-ERM pin
+order document gives every pin's layer and offset, generated from the
+final database by the pins check, which fails while that document and the
+database differ.
+
+Supply and keep-out
+-------------------
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS`` (0.544 um wide,
+10.8 um pitch for each net, running north to south). The block draws
+nothing on M8 and M9, which the NPU grid owns; the grid lands on the M7
+straps. Below them the block's grid has M6 straps at 5.4 um, M5 straps
+over the core and the macros, and the M1 and M2 rails.
+
+Static IR drop is measured by the ``signoff`` command's ``ir`` check at TT
+on the power of the bench's workload, with 1.5 mW for each of the ten
+register-file macros, against 3% of the supply on each rail. The figure
+of the last full run is in the README's table of targets. It rests on the
+register files' typical-only view and on the 1.5 mW given to each macro,
+so it is an estimate. The block's drop adds to the NPU grid's own drop
+above M7.
 
 Clocks
 ------
 
 ``core_clk`` enters at the southwest corner. Its insertion delay from the
-pin and its skew are measured by the project's own check at SS and FF on
-the routed database (see the README for the figures). The top-level clock
-spine must balance the sixteen cores to that insertion delay. ``fab_clk``
-is asynchronous to ``core_clk``, and every crossing goes through the
-bridge's synchronizers.
+pin to every flop, clock gate and SRAM clock pin, and the skew among them,
+are measured by the project's own clock check at SS and at FF on the
+routed database with its extraction; the README's table of targets gives
+the figures of the last full run. The NPU clock spine must balance the
+sixteen cores to that insertion delay, and it differs between SS and FF.
+``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
+through the bridge's synchronizers. Both clocks run at 5 ns in scan shift.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the
+pins; each passes a two-flop synchronizer in its own domain, and the flops
+of that domain reset synchronously. Each must stay low for at least three
+cycles of its own clock: 2.67 ns for ``core_rst_n`` and 6 ns for
+``fab_rst_n``. Nothing else needs a longer reset.
+
+* ``core_rst_n`` alone clears the core's pipelines, queue pointers,
+  counters, the tile origin and ``CTRL`` (``ENABLE`` becomes 0). When it
+  ends, the bank sweep clears all eight banks in 128 cycles, and
+  ``evt_ready`` stays low from the first cycle of the reset until the
+  sweep has ended. A spike offered on ``spk_valid`` is withdrawn. The
+  fabric side, the weight file and the thresholds keep their state.
+* ``fab_rst_n`` alone clears the AHB slave and the bridge's request;
+  ``ahb_hreadyout`` is low while the synchronized reset is asserted, and
+  the two cycles after it give an ERROR response. The core side is not
+  reset.
+
+The Clocks and resets section of the Shunde-ERM specification gives the
+full behaviour, including transfers between the clocks that a reset meets.
 
 Scan
 ----
@@ -70,3 +124,14 @@ holds 116 and returns it as it was (Route 03).
 shift path. Shift runs at 200 MHz on both clocks. The scan shift
 simulation traces the chains in the final netlist and reports their
 lengths.
+
+Estimates
+---------
+
+The register-file macros have a typical-only Liberty view. Their timing at
+SS and FF is the typical table with a derate (0.90 early, 1.10 late, in
+the constraints' common part), and their power is the 1.5 mW per macro
+that the specification gives. These figures therefore rest on that view
+and are estimates: the macros' setup and hold at SS and FF, the hold cells
+at their inputs, the block's power and its static IR drop. The timing
+models and SPEF files carry the same assumption.

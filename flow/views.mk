@@ -49,3 +49,9 @@ $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib): $(OUT)/9_final_shift_%.lib: $(OUT
 .PHONY: views
 views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v \
   $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib) $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib)
+
+# REPAIR BUFFER REPORT
+# Not part of make signoff: repair buffers by step and by source net.
+.PHONY: buffer-report
+buffer-report: $(OUT)/9_final.odb
+	$(call run,buffer_report,$(OPENROAD) flow/buffer_report.tcl)

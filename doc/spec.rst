@@ -92,7 +92,8 @@ Channel count
 every setting. The first synthesis counts the cells at each setting, and the
 setting that comes nearest to the planned 48,000 placed cells is kept.
 Placement adds about 1,800 cells to the 48,282, 47,474 and 46,523 cells
-synthesized at 8, 7 and 6 channels, so 6 channels comes nearest, and
+synthesized at 8, 7 and 6 channels (run record Cell counts by channel count), so
+6 channels comes nearest, and
 ``CHANNELS`` is 6. Lanes and banks stay at eight. A tap then uses six of
 the eight lanes, and the bank hash moves that set from pixel to pixel.
 
@@ -515,7 +516,9 @@ toward the north and east. The tree is built in five parts.
 
 * Trunk. A BUFx24 root buffer at the ``core_clk`` pin drives the trunk net to
   a BUFx24 tap at the centre of the bank rows. The trunk has a double width
-  and spacing rule on M6 and M7, and the tree builder adds one repeater on it.
+  and spacing rule and is planned on M6 and M7, and the tree builder adds
+  one repeater on it. In the routed runs so far the global router has put
+  it on M4 and M5 (Route 03, Route 04), which the README lists as open.
 * Gate tap. A second BUFx24 beside the tap drives the clock pins of the eight
   lane clock gates, so that a gated branch does not add the gate and its own
   tree below a level of the shared tree.

@@ -63,3 +63,61 @@ buffers are therefore needed on the finished placement as well, and the
 flow keeps its setting. Fewer buffers would need stronger drivers for
 those nets at synthesis or net weights that pull their loads together;
 neither was tried.
+
+Mask tie cells
+--------------
+
+``repair_tie_fanout`` gives each of the 640 write mask bits of the ten
+macros a TIEHIx1 of its own (652 tie-high cells in all). A third trial
+added a step after it that lets the mask bits of one macro share the tie
+cell nearest the middle of their pins and removes the other 630. Placement
+then legalized without error, WNS at SS was +50.9 ps against +50.1 ps, and
+``signoff --early`` on that placed database passed lock, placement,
+constrained, exceptions and sdc. The step is not yet part of the flow,
+because every stage after placement would need a new run; the trial's
+script is a scratch copy of ``flow/place.tcl`` with this loop after the
+tie repair::
+
+  set merged 0
+  foreach macro [macros] {
+    set ties {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $macro && [[$inst getMaster] getName] eq "TIEHIx1_ASAP7_75t_L"} {
+          lappend ties [list $inst $iterm]
+        }
+      }
+    }
+    if {[llength $ties] < 2} {
+      continue
+    }
+    set ys {}
+    foreach tie $ties {
+      lappend ys [lindex [[lindex $tie 0] getLocation] 1]
+    }
+    set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set keep [lindex $ties 0]
+    foreach tie $ties {
+      if {abs([lindex [[lindex $tie 0] getLocation] 1] - $middle) < abs([lindex [[lindex $keep 0] getLocation] 1] - $middle)} {
+        set keep $tie
+      }
+    }
+    set keep_net [[lindex $keep 1] getNet]
+    foreach tie $ties {
+      if {$tie eq $keep} {
+        continue
+      }
+      lassign $tie inst load
+      set net [$load getNet]
+      $load disconnect
+      $load connect $keep_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr merged
+    }
+  }

@@ -169,9 +169,22 @@ $(OUT)/8_vt.odb: $(OUT)/8_vt.sha
 .PHONY: vt-swap
 vt-swap: $(OUT)/8_vt.odb
 
+# 8 SLEW REPAIR
+# The ECO's route of every net can leave nets over the slew limit. They are
+# buffered with every placed cell locked, and only their nets are routed
+# again.
+$(OUT)/8_slew.sha: FORCE | $(OUT)/8_vt.odb
+	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN DROUTE_END_ITERATION)
+
+$(OUT)/8_slew.odb: $(OUT)/8_slew.sha
+	$(call run,8_slew,$(OPENROAD) flow/eco_slew.tcl)
+
+.PHONY: eco-slew
+eco-slew: $(OUT)/8_slew.odb
+
 # 9 FILL AND FINAL DATABASE
-$(OUT)/9_final.sha: FORCE | $(OUT)/8_vt.odb
-	$(call stamp,$(OUT)/8_vt.odb flow/final.tcl $(FLOW_COMMON),$(COMMON_VARS) FILL_CELLS)
+$(OUT)/9_final.sha: FORCE | $(OUT)/8_slew.odb
+	$(call stamp,$(OUT)/8_slew.odb flow/final.tcl $(FLOW_COMMON),$(COMMON_VARS) FILL_CELLS)
 
 $(OUT)/9_final.odb: $(OUT)/9_final.sha
 	$(call run,9_final,$(OPENROAD_IMAGE) flow/final.tcl)

@@ -66,6 +66,9 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export DROUTE_END_ITERATION = 64
 export ECO_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
+# Slew repair after the VT swap aims 20% under each pin's limit. Route 04's
+# worst net read 304.3 ps on our extraction and 320.7 ps in the command's.
+export ECO_SLEW_MARGIN = 20
 export VT_SWAP_SLEW_PS = 290
 
 # POWER GRID

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage 8_vt
+load_stage 8_slew
 set block [ord::get_db_block]
 
 # FILL

@@ -67,7 +67,9 @@ gives what has been run so far.
      - insertion delay and skew script at SS and FF after the tree and on
        the routed database
      - Route 04: passes at SS (insertion 344.3 ps, skew 67.6 ps) and FF
-       (247.5 ps, 71.2 ps), SRAM clock pins included
+       (247.5 ps, 71.2 ps), SRAM clock pins included. Route 05: fails at
+       SS (345.7 ps, skew 83.5 ps) after the ECO stage upsized one lane 7
+       leaf; passes at FF (247.9 ps, 73.4 ps)
    * - R6
      - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
        clock-to-output. A buffer sized at SS gives only 17 ps at FF.
@@ -77,7 +79,8 @@ gives what has been run so far.
        2,000 delay cells.
      - FF hold in sign-off timing, hold cell count in the run records
      - Route 04 after its ECO: FF hold +0.8 ps in both modes, 1,675
-       hold cells, passes
+       hold cells, passes. Route 05: FF hold +9.1 ps, 1,409 hold cells,
+       passes
    * - R7
      - The plan rejected every setting below 8 channels, but 7 channels
        meets the limit with the 9-cycle ideal.

@@ -31,4 +31,5 @@ route_03        sign-off          +27.7     0          +1.9      0          0   
 route_04        sign-off          +5.1      0          -0.0002   0          0      8,004      commit 213ea7f, both modes; netlist name clash, see the record
 route_04 ECO    sign-off          +25.9     0          +0.8      0          0      8,041      ECO at efad35e, VT swap at a4b1fa6: SIGNOFF PASS
 place_03        detailed place    +50.1     0          --        --         --     --         trials at 695187d: repair buffers; one mask tie a macro (-630 cells)
+route_05        sign-off          +20.7     0          +9.1      0          0      8,009      commit 695187d, whole rebuild; electrical and SS skew miss
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -1,0 +1,100 @@
+Route 05
+========
+
+The third whole pass and the candidate for release 1.0: ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 695187d, on eight
+threads, from synthesis through the ECO and VT swap stages to GDS, the
+views, the ``signoff`` command in both modes, the own checks and both
+simulations. No file was taken from another commit. Against Route 04 it
+brings the SRAM clock nets named apart from their buffers and the
+``scan_mode`` buffer at placement (commit a588976), the ECO and VT swap
+stages in the flow, each SPEF read once for each corner in those two
+stages, and the scan shift timing models.
+
+=================== ========= ===========================================================
+stage               time      result
+=================== ========= ===========================================================
+synthesis           50 s      47,686 cells
+floorplan           11 s      die 168.480 x 112.320 um, core 162.000 x 108.000 um
+placement           335 s     WNS +50.1 ps (50 ps margin)
+clock tree          342 s     setup +17.4 ps, hold +10.0 ps; shift hold -214.5 ps before
+                              its repair, +10.0 ps after (4 buffers); 1,144 hold cells
+global route        789 s     no overflow; -3.4 / -18.5 ps before repair, +3.6 / +10.0
+                              after, shift hold +10.2 ps; 182 more hold cells
+detailed route      7,533 s   0 violations after 10 iterations (25,456, 5,044, 4,080,
+                              453, 67, 38, 38, 2, 2, 0)
+ECO                 6,208 s   our extraction before: setup +19.1 ps, hold +1.1 ps; 2
+                              buffers from repair_design, one leaf driver to BUFx16f, 79
+                              hold buffers (173 cells new, moved or resized); every signal
+                              net routed again, 0 violations after 9 iterations
+VT swap             118 s     5 drivers to SLVT (loads at 290.8 to 407.0 ps); our
+                              extraction: setup +22.5 ps, hold +9.1 ps, before and after
+fill                10 s      fillers and decaps
+GDS and views       5 min     GDS, LEF, netlists, Liberty at SS and FF in both modes
+signoff             21 min    SIGNOFF FAIL, 27 checks pass, electrical fails
+own checks, sims    5 min     clock_tree_SS fails (skew 83.5 ps); the other own checks,
+                              the scan shift simulation and the reset simulation pass
+=================== ========= ===========================================================
+
+Sign-off
+--------
+
+The command failed one check, on the scan enable tree::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 39 pins over; worst u_butterfly.g_stage[2].g_node[2].u_node.
+             g_output[0].tail[34]$_DFFE_PP_/SE 0.3716 ns (at most 0.32)
+        fail slew/func/FF: 53 pins over; worst ... 0.4054 ns (at most 0.32)
+  SIGNOFF FAIL shunde_erm (not signed off): 27 passed; failed: electrical
+
+and the own clock check failed at SS::
+
+  FAIL clock_tree_SS: skew 83.5 ps is above 80 ps, from u_lane[7].l1_ts[4]$_DFF_P_/CLK
+       to u_lane[1].queue_read_ptr[2]$_SDFF_PP0_/CLK
+
+Both come from the ECO stage. Its ``repair_design`` ran on the extraction
+of the routed database, and then every signal net was routed again: the
+scan enable net of butterfly stage 2 came out of the new route longer, and
+its loads saw 407 ps on our extraction after the ECO. The VT swap gave its
+BUFx24 driver the SLVT twin, which cannot mend a wire-bound net. The ECO
+also gave the lane 7 leaf whose sinks saw 61.3 ps of slew at SS a BUFx16f;
+that leaf's flops became the earliest sinks (266.6 ps, against 276.0 ps in
+Route 04), while the latest sink, a lane 1 queue pointer, arrives at
+350.1 ps. The leaf's slew at TT before the change was not measured; after
+it, the leaf has the block's worst clock slew at TT, 48.2 ps against 60.
+
+Figures
+-------
+
+=========================== ================ ===============
+figure                      Route 04 ECO     Route 05
+=========================== ================ ===============
+checks passing              28               27
+setup, func, SS             +25.9 ps         +20.7 ps
+hold, func, SS / TT / FF    +27.4 / +18.0    +19.9 / +16.2
+                            / +0.8 ps        / +9.1 ps
+shift mode, setup / hold SS +138.0 / +27.4   +248.6 / +19.9
+clock slew at TT, worst     52.7 ps          48.2 ps
+slew, worst pin (FF)        320 ps or less   405.4 ps
+insertion, SS / FF          340.0 / 243.8    345.7 / 247.9 ps
+skew, SS / FF               68.4 / 66.1      83.5 / 73.4 ps
+static IR drop, VDD / VSS   1.79 / 1.84%     1.79 / 1.84%
+power, workload at TT       102.3 mW         102.2 mW
+placed cells                52,244           51,956
+hold cells                  1,675            1,409
+SLVT cells                  61               78
+DRC stock markers           18,835           19,021
+=========================== ================ ===============
+
+Hold at FF rose from +0.8 to +9.1 ps, since the ECO stage now reads its
+SPEF once for each corner and so repairs the FF paths that the command
+sees. Power and IR drop rest on the register files' typical-only views
+and are estimates. The own checks other than the SS clock tree, the scan
+shift simulation (8 chains of 1,317 flops and 1 of 116) and the reset
+simulation (687 ``core_clk`` and 304 ``fab_clk`` cycles) pass.
+``runs/route_05.png`` is the final layout of this run.
+
+The run's ``--record`` wrote its figures to the clone's
+``runs/signoff.csv``, but that copy was discarded before the slew repair
+run in the same clone, so ``runs/signoff.csv`` still holds the figures of
+Route 04 after its ECO.

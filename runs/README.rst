@@ -32,4 +32,5 @@ route_04        sign-off          +5.1      0          -0.0002   0          0   
 route_04 ECO    sign-off          +25.9     0          +0.8      0          0      8,041      ECO at efad35e, VT swap at a4b1fa6: SIGNOFF PASS
 place_03        detailed place    +50.1     0          --        --         --     --         trials at 695187d: repair buffers; one mask tie a macro (-630 cells)
 route_05        sign-off          +20.7     0          +9.1      0          0      8,009      commit 695187d, whole rebuild; electrical and SS skew miss
+route_05 slew   sign-off          +21.2     0          +8.9      0          0      8,012      slew stage at 96741f3: routes clean, same slew miss
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -94,7 +94,45 @@ shift simulation (8 chains of 1,317 flops and 1 of 116) and the reset
 simulation (687 ``core_clk`` and 304 ``fab_clk`` cycles) pass.
 ``runs/route_05.png`` is the final layout of this run.
 
-The run's ``--record`` wrote its figures to the clone's
-``runs/signoff.csv``, but that copy was discarded before the slew repair
-run in the same clone, so ``runs/signoff.csv`` still holds the figures of
-Route 04 after its ECO.
+The run's ``--record`` copy of ``runs/signoff.csv`` was discarded before
+the slew repair run below, which recorded its own.
+
+Slew repair stage
+-----------------
+
+The same clone was moved to commit 96741f3, which adds the stage
+``8_slew``, and ``make signoff SIGNOFF_FLAGS=--record`` ran again. The
+content stamps left every stage up to the VT swap as built; ``8_slew``
+and everything after it ran at 96741f3. The stage found 14 nets over its
+slew target, inserted 9 buffers, legalized them with every other cell
+locked and routed the 18 touched nets again: 734, 172, 88 and then 0
+violations, 2,281 s in all. The incremental route worked, but the repair
+missed its target::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/FF: 53 pins over; worst u_butterfly.g_stage[2].g_node[2].u_node.
+             g_output[0].tail[34]$_DFFE_PP_/SE 0.4058 ns (at most 0.32)
+  SIGNOFF FAIL shunde_erm (not signed off): 27 passed; failed: electrical
+  FAIL clock_tree_SS: skew 84.0 ps is above 80 ps
+
+The same 53 scan enable pins are over. A session on the VT swap database
+with its SPEF read once for each corner shows why:
+
+=============================================== ====================
+parasitics of the timer                         slew at tail[34]/SE
+=============================================== ====================
+the extraction (SPEF)                           405.4 ps
+after ``global_route -start_incremental``       405.4 ps
+after ``estimate_parasitics -global_routing``   116.0 ps
+=============================================== ====================
+
+With the SPEF, 53 pins are over 320 ps; with the global-route estimate
+that the resizer uses for its repairs, none is. ``repair_design`` therefore
+does not see these nets on a routed database, in this stage or in the ECO
+stage. A fix must pick the nets by the extracted slew and buffer their
+loads directly (``insert_buffer -load_pins``), and find why the routed
+net reads three times the estimate. Other figures of this run: setup at
+SS +21.2 ps, hold at SS / TT / FF +20.3 / +16.3 / +8.9 ps, insertion delay
+345.8 / 248.0 ps and skew 84.0 / 73.9 ps at SS / FF, 51,965 placed cells;
+DRC, LVS, gatesim, mutants, the scan shift and reset simulations pass.
+``runs/signoff.csv`` holds this run's recorded figures.

@@ -149,7 +149,7 @@ droute: $(OUT)/8_droute.odb
 # Fixes on the routed database that sign-off called for, with only the
 # touched nets routed again.
 $(OUT)/8_eco.sha: FORCE | $(OUT)/8_droute.odb
-	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_LEAF_BUFFER SETUP_MARGIN HOLD_MARGIN DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN HOLD_MARGIN DROUTE_END_ITERATION)
 
 $(OUT)/8_eco.odb: $(OUT)/8_eco.sha
 	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
@@ -174,7 +174,7 @@ vt-swap: $(OUT)/8_vt.odb
 # buffered with every placed cell locked, and only their nets are routed
 # again.
 $(OUT)/8_slew.sha: FORCE | $(OUT)/8_vt.odb
-	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS DROUTE_END_ITERATION)
 
 $(OUT)/8_slew.odb: $(OUT)/8_slew.sha
 	$(call run,8_slew,$(OPENROAD) flow/eco_slew.tcl)

@@ -65,10 +65,19 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export DROUTE_END_ITERATION = 64
-export ECO_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
 # Slew repair after the VT swap aims 20% under each pin's limit. Route 04's
 # worst net read 304.3 ps on our extraction and 320.7 ps in the command's.
+# A net over that target has its loads split into groups of at most
+# ECO_SLEW_FANOUT, each driven by its own buffer: in Route 05 the router
+# chained 84 scan enable pins on one net (5.9 kOhm in series), which no
+# driver size mends.
 export ECO_SLEW_MARGIN = 20
+export ECO_SLEW_FANOUT = 16
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# A flop's clock pin may see 60 ps of slew at TT. A leaf over 57 ps at TT on
+# the extraction of the last route gets a stronger driver.
+export ECO_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
+export ECO_LEAF_SLEW_PS = 57
 export VT_SWAP_SLEW_PS = 290
 
 # POWER GRID

@@ -52,29 +52,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # CLOCK LEAVES
-# A flop's clock pin must see at most 60 ps of slew at TT, about 65 ps at
-# SS. A leaf whose sink is over 55 ps at SS gets a stronger driver.
-set leaf_master $::env(ECO_LEAF_BUFFER)
-set resized {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  set slew [get_property $pin slew_max_rise]
-  if {![string is double -strict $slew] || $slew <= 55} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set driver_cell [get_cells -of_objects $driver]
-    set name [get_full_name $driver_cell]
-    if {$name ni $resized && [string match BUF* [get_property $driver_cell ref_name]]} {
-      puts [format "ECO: %s sees %.1f ps, %s becomes %s" [get_full_name $pin] $slew $name $leaf_master]
-      replace_cell $driver_cell $leaf_master
-      lappend resized $name
-    }
-  }
-}
+# Leaf slew is judged in the slew stage after the VT swap, on the extraction
+# of the last route: the route of every net below changes it, and an
+# upsizing judged here at SS made its leaf's sinks the earliest of Route 05.
 
 # SETUP AND HOLD
 # Every net is routed again below, so setup gets the flow's margin back

@@ -33,4 +33,5 @@ route_04 ECO    sign-off          +25.9     0          +0.8      0          0   
 place_03        detailed place    +50.1     0          --        --         --     --         trials at 695187d: repair buffers; one mask tie a macro (-630 cells)
 route_05        sign-off          +20.7     0          +9.1      0          0      8,009      commit 695187d, whole rebuild; electrical and SS skew miss
 route_05 slew   sign-off          +21.2     0          +8.9      0          0      8,012      slew stage at 96741f3: routes clean, same slew miss
+route_05 slew 2 slew stage        +22.4     0          +9.0      0          0      --         ac127b3 on a copy, outside make, our timer: worst slew 259.2 ps
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

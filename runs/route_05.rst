@@ -136,3 +136,63 @@ SS +21.2 ps, hold at SS / TT / FF +20.3 / +16.3 / +8.9 ps, insertion delay
 345.8 / 248.0 ps and skew 84.0 / 73.9 ps at SS / FF, 51,965 placed cells;
 DRC, LVS, gatesim, mutants, the scan shift and reset simulations pass.
 ``runs/signoff.csv`` holds this run's recorded figures.
+
+Slew repair by extracted slew
+-----------------------------
+
+Why the routed net reads three times its estimate: in the extraction of
+the VT swap database the worst net, ``net6952``, has one BUFx24 driver,
+84 scan enable loads in a box of about 19 x 7 um, 12.3 fF of wire and
+208 resistors that add up to 5.9 kOhm, among them resistors from one SE
+pin straight to the next (``SE`` to ``SE``). The detailed router threads
+the loads one after another through their pins, so the far loads see the
+resistance of the whole chain; the driver's own output slew is 41 ps. The
+global-route estimate takes a Steiner tree, which has no such series
+path. No driver size mends this; fewer loads on each net does.
+
+Commit ac127b3 changes the stage ``8_slew`` to read the VT swap's
+extraction at SS, TT and FF, take every net with a pin over 256 ps (20%
+under the libraries' 320 ps), split its loads by halving their box until
+each group has at most 16, and drive each group from its own BUFx4f at the
+group's centre (``insert_buffer -load_pins``). A net whose loads make one
+group is only reported. The clock leaf rule moved from the ECO stage to
+this stage, judged at TT against 57 ps on the extraction of the last
+route.
+
+It was run outside make on a copy of the Route 05 VT swap database, on
+four threads: ``flow/eco_slew.tcl`` of ac127b3, then ``flow/extract.tcl``
+on its result, a timer session with the three corners, and
+``checks/clock_tree.tcl`` at SS. The ``signoff`` command was not run on
+it. The stage's lines::
+
+  ECO slew: 293 pins over 256.0 ps on 14 nets
+  ECO slew: net6952 reads 405.4 ps with 84 loads, 8 buffers
+  ECO slew: u_butterfly.g_stage[3].g_node[1].node_out_update[40] reads 259.2 ps with 2 loads, left as it is
+  ECO slew: 64 buffers inserted
+  ECO slew: 0 clock leaves resized
+  ECO slew: 64 cells new or resized, 77 nets routed again
+  ECO slew detailed route: 0 violations
+
+The legalizer moved the new buffers by at most 12 um. The route went 949,
+150, 120 and then 0 violations in 78 minutes on four threads. On the new
+extraction:
+
+=========================== =============== ===============
+figure                      before          after
+=========================== =============== ===============
+worst slew, SS              371.6 ps        259.2 ps
+worst slew, TT              381.4 ps        242.4 ps
+worst slew, FF              405.4 ps        254.3 ps
+setup / hold, our timer     +22.5 / +9.1    +22.4 / +9.0 ps
+skew at SS, own check       83.5 ps         83.6 ps
+=========================== =============== ===============
+
+The slews before are the command's in Route 05 (ours reads 405.4 ps at FF
+as well); the slews after are our timer's on our extraction.
+
+The worst pins after the repair are a lane 2 data pin at SS and a sweep
+address SE pin at TT and FF, none on the split nets. Skew is unchanged,
+since this database still has the leaf that the old ECO rule upsized; the
+ECO stage of ac127b3 no longer does so. Setting the leaf limit to 40 ps
+in a trial session of the stage found the one leaf over it (48.2 ps at
+TT) and resized its driver, so the rule's report is read as meant.

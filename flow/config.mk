@@ -74,10 +74,12 @@ export DROUTE_END_ITERATION = 64
 export ECO_SLEW_MARGIN = 20
 export ECO_SLEW_FANOUT = 16
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
-# A flop's clock pin may see 60 ps of slew at TT. A leaf over 57 ps at TT on
-# the extraction of the last route gets a stronger driver.
+# A flop's clock pin may see 60 ps of slew at TT. A clock buffer whose flop
+# reads over that on the extraction of the last route gets a stronger
+# driver. In Route 06 a margin of 3 ps sent a weight-file buffer at 59.7 ps
+# to BUFx16f, and after its net was routed again the pin read 61.6 ps.
 export ECO_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
-export ECO_LEAF_SLEW_PS = 57
+export ECO_LEAF_SLEW_PS = 60
 export VT_SWAP_SLEW_PS = 290
 
 # POWER GRID

@@ -354,21 +354,64 @@ proc next_scan_pin {net} {
   return ""
 }
 
-# The load on the last flop's output that leads to scan_out
-proc tail_load {net port} {
+# The load on the last flop's output that leads to scan_out: the first term
+# on the path to the port from which only that path goes on. A repair buffer
+# on the way may drive functional loads as well; such a buffer stays on the
+# old flop, and the path is cut after it. Route 06 moved a shared buffer
+# with the chain's tail, which gave a lane 1 register the wrong next state.
+proc scan_out_path {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
-      return $bterm
+      return [list $bterm]
     }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      if {[tail_load [[[$iterm getInst] findITerm Y] getNet] $port] ne ""} {
-        return $iterm
+      set rest [scan_out_path [[[$iterm getInst] findITerm Y] getNet] $port]
+      if {[llength $rest]} {
+        return [concat [list $iterm] $rest]
       }
     }
   }
-  return ""
+  return {}
+}
+
+proc sole_load {term} {
+  set net [$term getNet]
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2}]
+}
+
+proc tail_load {net port} {
+  set path [scan_out_path $net $port]
+  if {![llength $path]} {
+    return ""
+  }
+  set tail [lindex $path end]
+  for {set i [expr {[llength $path] - 2}]} {$i >= 0} {incr i -1} {
+    if {![sole_load $tail]} {
+      break
+    }
+    set tail [lindex $path $i]
+  }
+  # The port itself shares its net with functional loads: it gets a buffer
+  # of its own, like the one that it had, beside that one.
+  if {$tail eq [lindex $path end] && [llength $path] > 1} {
+    set shared [[lindex $path end-1] getInst]
+    set block [ord::get_db_block]
+    set name [$block getName]_scan_out_[$tail getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block [$shared getMaster] ${name}_buf]
+    lassign [$shared getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    $tail disconnect
+    $tail connect $net
+    puts "scan out [$tail getName]: [$shared getName] drives functional loads too, new buffer ${name}_buf"
+    set tail [$buffer findITerm A]
+  }
+  return $tail
 }
 
 set chain_count [expr {$::env(SCAN_CORE_CHAINS) + 1}]
@@ -427,12 +470,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_pin connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  if {[$tail getNet] ne $previous} {
+  if {[$tail getNet] eq "NULL" || [$tail getNet] ne $previous} {
     $tail disconnect
     $tail connect $previous
   }
   puts [format "scan chain %d: %d flops in %d clock branches" $chain [llength $order] [dict size $branches]]
 }
+
+# A new scan out buffer takes the supply pins.
+global_connect
 
 # Buffers that drove only scan inputs are left without loads.
 set removed 1

@@ -142,8 +142,8 @@ dict for {name slew} $repair_nets {
 puts "ECO slew: $inserted buffers inserted"
 
 # CLOCK LEAVES
-# A flop's clock pin may see 60 ps of slew at TT. A leaf buffer whose sink
-# reads over ECO_LEAF_SLEW_PS at TT gets a stronger driver.
+# A flop's clock pin may see 60 ps of slew at TT. The clock buffer of a flop
+# that reads over ECO_LEAF_SLEW_PS at TT gets a stronger driver.
 # The limit is set on the whole design and the report is filtered to the
 # flops' clock pins; a limit on the clock paths alone is not reported by
 # this version of the timer.

@@ -34,4 +34,5 @@ place_03        detailed place    +50.1     0          --        --         --  
 route_05        sign-off          +20.7     0          +9.1      0          0      8,009      commit 695187d, whole rebuild; electrical and SS skew miss
 route_05 slew   sign-off          +21.2     0          +8.9      0          0      8,012      slew stage at 96741f3: routes clean, same slew miss
 route_05 slew 2 slew stage        +22.4     0          +9.0      0          0      --         ac127b3 on a copy, outside make, our timer: worst slew 259.2 ps
+route_06        sign-off          +20.6     0          +4.8      0          0      8,017      commit ac127b3, clean clone; slew passes; scan reorder fault fails function
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

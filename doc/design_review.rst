@@ -69,7 +69,10 @@ gives what has been run so far.
      - Route 04: passes at SS (insertion 344.3 ps, skew 67.6 ps) and FF
        (247.5 ps, 71.2 ps), SRAM clock pins included. Route 05: fails at
        SS (345.7 ps, skew 83.5 ps) after the ECO stage upsized one lane 7
-       leaf; passes at FF (247.9 ps, 73.4 ps)
+       leaf; passes at FF (247.9 ps, 73.4 ps). Route 06: passes (334.3 /
+       77.4 ps at SS, 237.0 / 69.2 ps at FF). Route 07: fails at SS
+       (385.0 ps, skew 125.2 ps) and FF (282.2 ps, 109.0 ps), from one
+       lane 2 clock buffer placed far from its leaves
    * - R6
      - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
        clock-to-output. A buffer sized at SS gives only 17 ps at FF.
@@ -80,7 +83,7 @@ gives what has been run so far.
      - FF hold in sign-off timing, hold cell count in the run records
      - Route 04 after its ECO: FF hold +0.8 ps in both modes, 1,675
        hold cells, passes. Route 05: FF hold +9.1 ps, 1,409 hold cells,
-       passes
+       passes. Routes 06 and 07: FF hold +4.8 and +8.3 ps, passes
    * - R7
      - The plan rejected every setting below 8 channels, but 7 channels
        meets the limit with the 9-cycle ideal.

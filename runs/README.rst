@@ -35,4 +35,5 @@ route_05        sign-off          +20.7     0          +9.1      0          0   
 route_05 slew   sign-off          +21.2     0          +8.9      0          0      8,012      slew stage at 96741f3: routes clean, same slew miss
 route_05 slew 2 slew stage        +22.4     0          +9.0      0          0      --         ac127b3 on a copy, outside make, our timer: worst slew 259.2 ps
 route_06        sign-off          +20.6     0          +4.8      0          0      8,017      commit ac127b3, clean clone; slew passes; scan reorder fault fails function
+route_07        sign-off          +12.1     0          +8.3      0          0      8,094      commit 0d2380e, clean clone: SIGNOFF PASS; own clock check fails (skew 125.2 ps)
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

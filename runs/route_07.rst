@@ -64,16 +64,19 @@ through the lane 2 gate is normal up to the level-3 buffer
 for a leaf elsewhere. The leaf drives 12 flops within 8 um, so its own
 load is small (8.4 fF). The level-3 buffer stands at (109.1, 17.0) um
 and drives 15 leaf buffers at x 127 to 148 um and y 37 to 46 um, about
-25 um away in each direction, with 14.3 fF of wire. Its leaves therefore
-see a slow input edge, and leaf 26, the farthest, is the slowest. The
-buffer has that location in the database of the clock tree stage, and
-no later stage moved it. Why the clock tree builder put it there was not
-read. A fix belongs in the clock tree stage (a level buffer placed
+25 um away in each direction, with 14.3 fF of wire, and leaf 26 is the
+farthest of them. The slew at the leaves' inputs was not read; a slow
+edge at the end of that wire is the likely cause of the leaf's delay.
+The buffer has that location in the database of the clock tree stage,
+and no later stage moved it. It stands in the channel just west of lane
+2's bank macro (x 112.2 to 120.5 um, y 2.2 to 35.8 um), while its leaves
+lie north of the banks of lanes 2 and 3. Why the clock tree builder put
+it there was not read. A fix belongs in the clock tree stage (a level buffer placed
 near the centre of its leaves, or its leaves split); none was tried.
 
 The lane 2 gate's clock-to-output is 89.9 ps at SS on the same path; the
-gate's load was not read. Skew of 125.2 ps at SS is 47.8 ps over Route 06, and insertion
-delay is 50.7 ps over it.
+gate's load was not read. Skew of 125.2 ps at SS is 47.8 ps over Route
+06, and insertion delay is 50.7 ps over it.
 
 Setup after the ECO
 -------------------

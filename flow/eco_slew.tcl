@@ -187,8 +187,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ROUTING
-# Only the nets of new or resized cells lose their wires.
-set touched_nets [dict create]
+# The global routes of the nets on new or resized cells are redone, and
+# every signal wire is drawn again from the guides, as in the ECO stage.
+# Route 08 kept the wires of all other nets, and the detailed router then
+# stopped in its first pass on a flop's scan input that it found without
+# an access point (DRT-1231); taking up the wires of every net on the
+# cells of the repaired nets as well stopped it on the same pin.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -197,20 +201,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
 }
-puts "ECO slew: $touched cells new or resized, [dict size $touched_nets] nets routed again"
-dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
+puts "ECO slew: $touched cells new or resized"
+global_route -end_incremental -congestion_report_file $report_dir/8_slew_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/8_slew_congestion.rpt
 global_connect
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

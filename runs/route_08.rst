@@ -55,6 +55,22 @@ were not read, since make deletes the stage's output on failure. The
 slew stage passed in Routes 06 and 07 with 164 and more buffers, and the
 ECO stage's full reroute of this run reached the same pin without error.
 
+Two more trials ran the slew stage on this run's VT swap database, on four
+threads, outside the release flow:
+
+* The wires of every other net on the cells of the 89 repaired nets were
+  taken up too (1,843 nets, the flop's scan input net among them). The
+  router stopped on the same pin at the same point of its first pass.
+* Every signal wire was taken up, as the ECO stage does. The router
+  passed that pin and ended its first pass with 18,577 violations; the
+  trial was stopped in the second pass, to free memory for Route 09's
+  ECO stage, so it shows no converged route.
+
+A probe of the legalized placement found no new buffer within 3 um of the
+flop.
+Commit 2f9a0df makes the slew stage take up every signal wire. Why the
+router finds no access point in the partial reroute was not found.
+
 Clock on our extraction
 -----------------------
 

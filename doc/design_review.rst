@@ -74,7 +74,8 @@ gives what has been run so far.
        (385.0 ps, skew 125.2 ps) and FF (282.2 ps, 109.0 ps), from one
        lane 2 clock buffer placed far from its leaves. Route 08, stopped
        before sign-off, on our extraction after the VT swap: 320.4 ps and
-       84.3 ps at SS (skew fails), 229.8 ps and 79.5 ps at FF
+       84.3 ps at SS (skew fails), 229.8 ps and 79.5 ps at FF. Route 09:
+       passes (309.0 / 50.8 ps at SS, 202.3 / 38.1 ps at FF)
    * - R6
      - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
        clock-to-output. A buffer sized at SS gives only 17 ps at FF.
@@ -85,7 +86,8 @@ gives what has been run so far.
      - FF hold in sign-off timing, hold cell count in the run records
      - Route 04 after its ECO: FF hold +0.8 ps in both modes, 1,675
        hold cells, passes. Route 05: FF hold +9.1 ps, 1,409 hold cells,
-       passes. Routes 06 and 07: FF hold +4.8 and +8.3 ps, passes
+       passes. Routes 06, 07 and 09: FF hold +4.8, +8.3 and +9.4 ps,
+       passes
    * - R7
      - The plan rejected every setting below 8 channels, but 7 channels
        meets the limit with the 9-cycle ideal.

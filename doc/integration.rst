@@ -71,8 +71,8 @@ over the core and the macros, and the M1 and M2 rails.
 
 Static IR drop is measured by the ``signoff`` command's ``ir`` check at TT
 on the power of the bench's workload, with 1.5 mW for each of the ten
-register-file macros, against 3% of the supply on each rail. Route 07
-gives 1.79% on VDD and 1.84% on VSS, with 102.9 mW in all. It rests on
+register-file macros, against 3% of the supply on each rail. Route 09
+gives 1.79% on VDD and 1.84% on VSS, with 102.1 mW in all. It rests on
 the register files' typical-only view and on the 1.5 mW given to each
 macro, so it is an estimate. The block's drop adds to the NPU grid's own drop
 above M7.
@@ -89,16 +89,12 @@ sixteen cores to that insertion delay, which differs between SS and FF.
 ====== ================ =========
 corner insertion delay  skew
 ====== ================ =========
-SS     385.0 ps         125.2 ps
-FF     282.2 ps         109.0 ps
+SS     309.0 ps         50.8 ps
+FF     202.3 ps         38.1 ps
 ====== ================ =========
 
-These figures come from Route 07. They miss the 350 ps and 80 ps targets,
-because one lane 2 clock buffer lies far from its leaves, and are not
-final; Route 06 gave 334.3 ps and 77.4 ps at SS, 237.0 ps and 69.2 ps at
-FF. Route 08, with the gate tap moved, stopped before sign-off; our
-extraction of its last database gives 320.4 ps and 84.3 ps at SS, 229.8 ps
-and 79.5 ps at FF. Insertion delay counts from the
+These figures come from Route 09, the release candidate's run, and meet
+the 350 ps and 80 ps targets. Insertion delay counts from the
 ``core_clk`` pin, without the driving cell ahead of it.
 ``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
 through the bridge's synchronizers. Both clocks run at 5 ns in scan shift.
@@ -133,7 +129,7 @@ There are eight ``core_clk`` chains (``scan_in[0]`` to ``scan_in[7]``) and
 one ``fab_clk`` chain (``scan_in[8]``). The scan flops have only an inverted
 output, so a chain inverts once for each flop. The core chains hold 1,317
 flops each and return ``scan_in[i]`` inverted, and the ``fab_clk`` chain
-holds 116 and returns it as it was (scan shift simulation of Route 07).
+holds 116 and returns it as it was (scan shift simulation of Route 09).
 ``scan_mode`` = 1 holds the clock gates open, and ``scan_en`` = 1 selects the
 shift path. Shift runs at 200 MHz on both clocks. The scan shift
 simulation traces the chains in the final netlist and reports their

@@ -39,4 +39,5 @@ route_07        sign-off          +12.1     0          +8.3      0          0   
 cts_04          global route      +12.2     0          +8.7      0          --     --         0463c08 on Route 07's placement: clock 334.0 / 68.4 ps at SS, estimated
 route_08        VT swap           +19.9     0          +8.8      0          0      --         commit 0463c08, clean clone; slew stage stopped on a pin access error
 cts_05          global route      +15.3     0          +9.1      0          --     --         0565000 from empty: clock 332.0 / 56.2 ps at SS, estimated; 630 ties fewer
+route_09        sign-off          +29.4     0          +9.4      0          0      7,976      2f9a0df (clone of 76599a2, slew script updated mid-run): SIGNOFF PASS, all own checks
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

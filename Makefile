@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
-NUM_THREADS ?= 8
+# The reference run's thread count: a layout stage repeats exactly only at
+# the same count.
+NUM_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS FLOW_HOME
 

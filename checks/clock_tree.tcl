@@ -129,6 +129,76 @@ figure core_clk_${corner}_skew_ps [format %.1f $skew]
 figure core_clk_${corner}_sample_pin $sample
 figure core_clk_${corner}_sample_reported_ps $reported
 
+# TRUNK LAYERS
+# The architecture runs the clock trunk from the southwest corner to the
+# centre of the lane area on M6 and M7. The trunk is the two nets that carry
+# the clock_trunk rule: core_clk_trunk, from the root buffer at the core_clk
+# pin to the tree tap and the gate tap, and core_clk_gates, from the gate tap
+# to the eight lane clock gates. Their routed wire is read from the database.
+# Every pin is on M1, so each pin needs a via stack and may have a short jog
+# on M2 to M5 for access: a net fails when its wire below M6 exceeds 2 um for
+# each of its pins.
+set tech [[ord::get_db] getTech]
+set level6 [[$tech findLayer M6] getRoutingLevel]
+foreach trunk_name {core_clk_trunk core_clk_gates} {
+  set net [$block findNet $trunk_name]
+  if {$net eq "NULL"} {
+    abort "the database has no net $trunk_name"
+  }
+  if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
+    miss "$trunk_name does not carry the clock_trunk rule"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    abort "$trunk_name has no routed wire"
+  }
+  set lengths [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set x ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set x ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] px py
+      set layer [$decoder getLayer]
+      if {$x ne "" && $layer eq $point_layer} {
+        dict incr lengths [$layer getName] [expr {abs($px - $x) + abs($py - $y)}]
+      }
+      set x $px
+      set y $py
+      set point_layer $layer
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set point_layer [$decoder getLayer]
+    }
+  }
+  set total 0
+  set low 0
+  set parts {}
+  foreach name [lsort [dict keys $lengths]] {
+    set length [dict get $lengths $name]
+    set total [expr {$total + $length}]
+    if {[[$tech findLayer $name] getRoutingLevel] < $level6} {
+      set low [expr {$low + $length}]
+    }
+    lappend parts [format "%s %.1f" $name [microns $length]]
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  figure ${trunk_name}_length_um [format %.1f [microns $total]]
+  figure ${trunk_name}_layers_um [join $parts ", "]
+  figure ${trunk_name}_below_m6_um [format %.1f [microns $low]]
+  if {$total == 0} {
+    miss "$trunk_name has no wire length"
+  } elseif {[microns $low] > 2.0 * $pins} {
+    miss [format "%s has %.1f um of wire below M6 (%s), more than 2 um for each of its %d pins" \
+      $trunk_name [microns $low] [join $parts ", "] $pins]
+  }
+}
+
 # LIMITS
 if {$sram_pins != 20} {
   miss "core_clk reaches $sram_pins of the 20 SRAM clock pins"

@@ -65,7 +65,11 @@ export HOLD_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
-export MIN_CLOCK_ROUTING_LAYER = M4
+# The clock range applies only to clock nets that drive no register: the
+# trunk, the gate tap's net and the tree's upper levels. The architecture
+# plans the trunk on M6 and M7; with M4 as the lower end the global router
+# put it on M4 and M5 (Route 09). Leaf clock nets take the signal range.
+export MIN_CLOCK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export DROUTE_END_ITERATION = 64
 # Slew repair after the VT swap aims 20% under each pin's limit. Route 04's

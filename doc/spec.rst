@@ -392,12 +392,18 @@ Sustained workload
 ------------------
 
 The workload run of the testbench measures throughput and gives the activity
-for power. It models a moving edge in front of the sensor. Events come in
-bursts of 4 to 32 events around a cursor that moves by a random walk of one
-or two pixels between bursts, with each event within two pixels of the
-cursor. The cursor ranges over the tile and its one-pixel halo, so that
-about 15% of the events have targets on the tile border only and a few have
-no target. Polarity is ON or OFF with equal probability. Weights are random
+for power. It models a moving edge in front of the sensor and the edges of
+the neighbouring tiles. Events come in bursts of 4 to 32 events around a
+cursor that moves by a random walk of one or two pixels between bursts,
+with each event within two pixels of the cursor; the cursor stays two pixels
+inside the tile, so that these events all land on the tile. Apart from the
+walk, 15 events in 100 lie on the one-pixel halo ring around the tile, so
+that about 15% of the events have targets on the tile border only, and 1 in
+100 lie on the ring two pixels out and have no target; each takes a uniform
+position on its ring. (A walk over the tile and its halo alone drifts only
+about 20 pixels in 4,000 events and put 5 to 10% of the events on the halo.)
+The other runs of the testbench keep that walk over the tile and its halo
+as background traffic. Polarity is ON or OFF with equal probability. Weights are random
 INT8 values and thresholds lie between 64 and 512, so that a membrane spikes
 after a few tens of updates. The distributor offers an event in every cycle
 (``evt_valid`` stays high), and the spike router is ready in about 90% of

@@ -131,23 +131,39 @@ figure core_clk_${corner}_sample_reported_ps $reported
 
 # TRUNK LAYERS
 # The architecture runs the clock trunk from the southwest corner to the
-# centre of the lane area on M6 and M7. The trunk is the two nets that carry
-# the clock_trunk rule: core_clk_trunk, from the root buffer at the core_clk
-# pin to the tree tap and the gate tap, and core_clk_gates, from the gate tap
-# to the eight lane clock gates. Their routed wire is read from the database.
-# Every pin is on M1, so each pin needs a via stack and may have a short jog
-# on M2 to M5 for access: a net fails when its wire below M6 exceeds 2 um for
-# each of its pins.
+# centre of the lane area on M6 and M7. The flow gives the clock_trunk rule
+# to core_clk_trunk, from the root buffer at the core_clk pin to the tree
+# tap and the gate tap, and to core_clk_gates, from the gate tap to the
+# eight lane clock gates; a buffer that a repair puts on the trunk hands the
+# rule to the net it drives (in Route 10 the clock tree stage's repair put
+# one halfway along core_clk_trunk). Every net that carries the rule is
+# judged, and both named nets must be among them. Their routed wire is read
+# from the database. Every pin is on M1, so each pin needs a via stack and
+# may have a short jog on M2 to M5 for access: a net fails when its wire
+# below M6 exceeds 2 um for each of its pins.
 set tech [[ord::get_db] getTech]
 set level6 [[$tech findLayer M6] getRoutingLevel]
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend trunk_nets $net
+  }
+}
 foreach trunk_name {core_clk_trunk core_clk_gates} {
   set net [$block findNet $trunk_name]
   if {$net eq "NULL"} {
     abort "the database has no net $trunk_name"
   }
-  if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
+  if {$net ni $trunk_nets} {
     miss "$trunk_name does not carry the clock_trunk rule"
+    lappend trunk_nets $net
   }
+}
+figure clock_trunk_rule_nets [llength $trunk_nets]
+set trunk_total 0
+foreach net $trunk_nets {
+  set trunk_name [$net getName]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     abort "$trunk_name has no routed wire"
@@ -188,6 +204,7 @@ foreach trunk_name {core_clk_trunk core_clk_gates} {
     lappend parts [format "%s %.1f" $name [microns $length]]
   }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  set trunk_total [expr {$trunk_total + $total}]
   figure ${trunk_name}_length_um [format %.1f [microns $total]]
   figure ${trunk_name}_layers_um [join $parts ", "]
   figure ${trunk_name}_below_m6_um [format %.1f [microns $low]]
@@ -198,6 +215,7 @@ foreach trunk_name {core_clk_trunk core_clk_gates} {
       $trunk_name [microns $low] [join $parts ", "] $pins]
   }
 }
+figure clock_trunk_rule_length_um [format %.1f [microns $trunk_total]]
 
 # LIMITS
 if {$sram_pins != 20} {

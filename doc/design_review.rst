@@ -75,7 +75,9 @@ gives what has been run so far.
        lane 2 clock buffer placed far from its leaves. Route 08, stopped
        before sign-off, on our extraction after the VT swap: 320.4 ps and
        84.3 ps at SS (skew fails), 229.8 ps and 79.5 ps at FF. Route 09:
-       passes (309.0 / 50.8 ps at SS, 202.3 / 38.1 ps at FF)
+       passes (309.0 / 50.8 ps at SS, 202.3 / 38.1 ps at FF). Route 10,
+       the release run, with the trunk on M6 and M7: passes (290.8 /
+       49.6 ps at SS, 185.2 / 32.7 ps at FF)
    * - R6
      - Macro input hold at FF is 50 ps plus 8 ps against about 32 ps of
        clock-to-output. A buffer sized at SS gives only 17 ps at FF.
@@ -95,7 +97,8 @@ gives what has been run so far.
      - The limit is 12 x C/8 raw cycles per event. 7 stays a candidate and
        6 has no margin.
      - cell counts at 6, 7 and 8 channels, workload figure at 6 channels
-       (8.284 raw, 11.05 scaled)
+       (Route 10: 8.098 raw, 10.80 scaled, with 14.7% of the events on the
+       halo; 8.284 and 11.05 with the earlier workload)
      - passes
    * - S1
      - ``fab_rst_n`` rises and the master starts a threshold write in the

@@ -71,8 +71,8 @@ over the core and the macros, and the M1 and M2 rails.
 
 Static IR drop is measured by the ``signoff`` command's ``ir`` check at TT
 on the power of the bench's workload, with 1.5 mW for each of the ten
-register-file macros, against 3% of the supply on each rail. Route 09
-gives 1.79% on VDD and 1.84% on VSS, with 102.1 mW in all. It rests on
+register-file macros, against 3% of the supply on each rail. Route 10, the
+release run, gives 1.79% on VDD and 1.84% on VSS, with 102.0 mW in all. It rests on
 the register files' typical-only view and on the 1.5 mW given to each
 macro, so it is an estimate. The block's drop adds to the NPU grid's own drop
 above M7.
@@ -89,11 +89,11 @@ sixteen cores to that insertion delay, which differs between SS and FF.
 ====== ================ =========
 corner insertion delay  skew
 ====== ================ =========
-SS     309.0 ps         50.8 ps
-FF     202.3 ps         38.1 ps
+SS     290.8 ps         49.6 ps
+FF     185.2 ps         32.7 ps
 ====== ================ =========
 
-These figures come from Route 09, the release candidate's run, and meet
+These figures come from Route 10, the release run, and meet
 the 350 ps and 80 ps targets. Insertion delay counts from the
 ``core_clk`` pin, without the driving cell ahead of it.
 ``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
@@ -129,7 +129,7 @@ There are eight ``core_clk`` chains (``scan_in[0]`` to ``scan_in[7]``) and
 one ``fab_clk`` chain (``scan_in[8]``). The scan flops have only an inverted
 output, so a chain inverts once for each flop. The core chains hold 1,317
 flops each and return ``scan_in[i]`` inverted, and the ``fab_clk`` chain
-holds 116 and returns it as it was (scan shift simulation of Route 09).
+holds 116 and returns it as it was (scan shift simulation of Route 10).
 ``scan_mode`` = 1 holds the clock gates open, and ``scan_en`` = 1 selects the
 shift path. Shift runs at 200 MHz on both clocks. The scan shift
 simulation traces the chains in the final netlist and reports their

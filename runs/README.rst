@@ -40,4 +40,5 @@ cts_04          global route      +12.2     0          +8.7      0          --  
 route_08        VT swap           +19.9     0          +8.8      0          0      --         commit 0463c08, clean clone; slew stage stopped on a pin access error
 cts_05          global route      +15.3     0          +9.1      0          --     --         0565000 from empty: clock 332.0 / 56.2 ps at SS, estimated; 630 ties fewer
 route_09        sign-off          +29.4     0          +9.4      0          0      7,976      2f9a0df (clone of 76599a2, slew script updated mid-run): SIGNOFF PASS, all own checks
+route_10        sign-off          +23.4     0          +9.3      0          0      7,975      release run, clean clone of 84f52ac, 12 threads: SIGNOFF PASS, all own checks
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -106,6 +106,11 @@ net                     length    wire per layer (um)                           
 ``core_clk_gates``      199.2 um  M2 0.2, M3 2.5, M4 0.7, M5 5.2, M6 115.9, M7 74.6 8.7 um
 ======================= ========= ================================================= =========
 
+After the run, ``make own-checks-bad`` at commit 033ce31 on this run's
+final database rejected every bad input for its reason, among them
+``bad_clock_trunk``: with ``core_clk_trunk`` redrawn as one path on M4, the
+check fails it with 67.6 um below M6.
+
 In Route 09 the same nets had 68.2, 60.4 and 185.5 um below M6. With the
 trunk on M6 and M7, the insertion delay at SS fell from 309.0 to 290.8 ps
 (-18.2 ps) and at FF from 202.3 to 185.2 ps (-17.1 ps); the lane gates'

@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 FLOW_COMMON := flow/common.tcl
 COMMON_VARS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS VT_BASE VT_REPAIR LIB_GROUPS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc constraints/grade.tcl $(GRADE_LIMITS)
 
 # Run a tool with its log in build, print the log's end on failure and the
 # run time on success.
@@ -233,13 +233,36 @@ channel-counts: | $(LIB_CACHE)/unpacked
 clean:
 	rm -rf $(OUT) build/channels
 
+# DESIGN FILE
+# design.json is the 1.125 GHz grade's. Any other grade's is made from it
+# with that grade's period, and design.json must equal the one made for its
+# own grade.
+GRADE_DESIGN := $(if $(filter 1125,$(GRADE)),design.json,$(OUT)/design.json)
+
+$(OUT)/design.json: FORCE
+	@mkdir -p $(@D)
+	python3 flow/grade_design.py design.json $(CORE_PERIOD_PS) $@
+
+period_of = $$(echo 'source constraints/grade.tcl; puts [grade_period_ps core_clk func]' | GRADE_LIMITS=signoff/$(1).limits.toml tclsh)
+check_design = python3 flow/grade_design.py design.json $(call period_of,$(1)) build/design/$(1).json --compare design.json
+
+.PHONY: check-design check-design-bad
+check-design:
+	@mkdir -p build/design
+	$(call check_design,$(DESIGN_NAME))
+
+# The 1.25 GHz grade's file must not pass as design.json.
+check-design-bad:
+	@mkdir -p build/design
+	$(call expect_fail,check_design_bad,$(call check_design,$(DESIGN_NAME)_1250),^FAIL: design.json differs)
+
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, since a run empties its folder first.
-SIGNOFF_CONFIG := signoff/shunde_erm.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function reset-x ci-flow ci-early
+ci: check-design check-design-bad ci-function reset-x ci-flow ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
@@ -270,9 +293,9 @@ include checks/checks.mk tests/sim.mk
 include flow/views.mk
 
 .PHONY: signoff
-signoff: $(OUT)/9_final.odb gds views
+signoff: $(OUT)/9_final.odb gds views $(GRADE_DESIGN)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -1,29 +1,41 @@
+# BOUNDS
+# A bridge field is loaded on the capturing side one edge after its request
+# or acknowledge leaves the two-stage synchronizer, so at least two periods
+# of the capturing clock after it was launched. The bound is two periods
+# less the 80 ps skew that the clock tree may leave between a synchronizer
+# and the register that loads, since the bound ignores clock latency. The
+# same holds for each reset pin. Its synchronized reset acts two edges after
+# the pin falls, and until then evt_ready is gated by the pin itself, within
+# its port budget (that budget is the output delay below the bound).
+set core_bound [expr {2 * $core_period - 80}]
+set fab_bound [expr {2 * $fab_period - 80}]
+
 # BRIDGE, FAB_CLK TO CORE_CLK
 # req is sampled by the core-side two-stage synchronizer
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_bridge.req$*}] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_cells {u_bridge.req$*}] -to [get_clocks core_clk]
 # req is sampled by the core-side two-stage synchronizer
 set_false_path -hold -from [get_cells {u_bridge.req$*}] -to [get_clocks core_clk]
 # The request fields are held while req is high and read only after it has been synchronized
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_bridge.acc_addr* u_bridge.acc_write* u_bridge.acc_wdata*}] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_cells {u_bridge.acc_addr* u_bridge.acc_write* u_bridge.acc_wdata*}] -to [get_clocks core_clk]
 # The request fields are held while req is high and read only after it has been synchronized
 set_false_path -hold -from [get_cells {u_bridge.acc_addr* u_bridge.acc_write* u_bridge.acc_wdata*}] -to [get_clocks core_clk]
 
 # BRIDGE, CORE_CLK TO FAB_CLK
 # ack and the ready level are sampled by fabric-side two-stage synchronizers
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_bridge.ack$* u_bridge.ready$*}] -to [get_clocks fab_clk]
+set_max_delay $fab_bound -ignore_clock_latency -from [get_cells {u_bridge.ack$* u_bridge.ready$*}] -to [get_clocks fab_clk]
 # ack and the ready level are sampled by fabric-side two-stage synchronizers
 set_false_path -hold -from [get_cells {u_bridge.ack$* u_bridge.ready$*}] -to [get_clocks fab_clk]
 # The response fields are held while ack is high and read only after it has been synchronized
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -to [get_clocks fab_clk]
+set_max_delay $fab_bound -ignore_clock_latency -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -to [get_clocks fab_clk]
 # The response fields are held while ack is high and read only after it has been synchronized
 set_false_path -hold -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -to [get_clocks fab_clk]
 
 # RESETS
-# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready, bounded by one period of the mode
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
 set_false_path -hold -from [get_ports core_rst_n]
-# fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer, bounded by one period of the mode
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports fab_rst_n]
+# fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
+set_max_delay $fab_bound -ignore_clock_latency -from [get_ports fab_rst_n]
 # fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
 set_false_path -hold -from [get_ports fab_rst_n]

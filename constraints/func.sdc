@@ -1,9 +1,13 @@
 # CLOCKS
-create_clock -name core_clk -period 889 [get_ports core_clk]
+source constraints/grade.tcl
+set core_period [grade_period_ps core_clk func]
+set fab_period [grade_period_ps fab_clk func]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-create_clock -name fab_clk -period 2000 [get_ports fab_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 50 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
@@ -56,7 +60,4 @@ set_input_delay {*}$fab_arrival -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fab_arrival -max 200 [get_ports {scan_out[8]}]
 set_output_delay {*}$fab_arrival -min 0 [get_ports {scan_out[8]}]
 
-# RESET BOUND
-# The asynchronous reset pins are bounded by one period of core_clk.
-set reset_bound 889
 source constraints/crossings.sdc

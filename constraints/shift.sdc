@@ -1,9 +1,13 @@
 # CLOCKS
-create_clock -name core_clk -period 5000 [get_ports core_clk]
+source constraints/grade.tcl
+set core_period [grade_period_ps core_clk shift]
+set fab_period [grade_period_ps fab_clk shift]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 50 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-create_clock -name fab_clk -period 5000 [get_ports fab_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 50 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
@@ -45,7 +49,4 @@ set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$fab_arrival -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fab_arrival -min 0 -add_delay [get_ports scan_en]
 
-# RESET BOUND
-# The asynchronous reset pins are bounded by one period of the shift clock.
-set reset_bound 5000
 source constraints/crossings.sdc

@@ -1,7 +1,22 @@
 # DESIGN
 export DESIGN_NAME ?= shunde_erm
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export RESULTS_DIR ?= build/$(DESIGN_NAME)
+
+# SPEED GRADE
+# GRADE=1250 builds the 1.25 GHz grade shunde_erm_1250 in its own folder. The
+# periods come from the grade's limits file (constraints/grade.tcl).
+GRADE ?= 1125
+export GRADE
+export LEVEL := $(if $(filter 1125,$(GRADE)),$(DESIGN_NAME),$(DESIGN_NAME)_$(GRADE))
+export GRADE_LIMITS := signoff/$(LEVEL).limits.toml
+ifeq ($(wildcard $(GRADE_LIMITS)),)
+$(error GRADE=$(GRADE): $(GRADE_LIMITS) not found)
+endif
+CORE_PERIOD_PS := $(shell echo 'source constraints/grade.tcl; puts [grade_period_ps core_clk func]' | GRADE_LIMITS=$(GRADE_LIMITS) tclsh)
+ifeq ($(CORE_PERIOD_PS),)
+$(error GRADE=$(GRADE): no core_clk period read from $(GRADE_LIMITS))
+endif
+export RESULTS_DIR ?= build/$(LEVEL)
 export LIB_CACHE ?= build/lib
 
 # LIBRARIES
@@ -23,7 +38,7 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 export TIE_LOW = TIELOx1_ASAP7_75t_L L
 export SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
-export ABC_PERIOD_PS = 889
+export ABC_PERIOD_PS = $(CORE_PERIOD_PS)
 
 # FLOORPLAN
 export CORE_UTILIZATION = 54

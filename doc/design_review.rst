@@ -131,3 +131,41 @@ gives what has been run so far.
        idle.
      - bench ``test=registers``
      - passes
+
+Speed grade 1250
+----------------
+
+The plan for the 1.25 GHz grade was reviewed in the same way, against its
+budgets at 800 ps and the release run's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 14 6
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R9
+     - The reset pins were bounded by one period of ``core_clk``. At 800 ps
+       the path from ``core_rst_n`` to ``evt_ready``, with the output
+       delay of 490 ps counted from the mean clock arrival, would miss by
+       24 to 74 ps, while the distributor needs ``evt_ready`` low only by
+       the edge at which the synchronized reset first acts. The bridge
+       bounds were copied from the period in the same way.
+     - low
+     - Every crossing bound is two periods of the capturing clock less the
+       80 ps skew limit, with its derivation in the crossings constraints:
+       1,698 ps (1.125 GHz) and 1,520 ps (1.25 GHz) into ``core_clk``,
+       3,920 ps into ``fab_clk`` and 9,920 ps in shift mode.
+     - ``crossings``, ``constrained`` and ``slack`` of both grades
+     - open
+   * - R10
+     - The grade's limits counted 1.5 mW for each SRAM, the figure at
+       1.125 GHz, so the IR check would not test the grade's power.
+     - low
+     - The grade's limits count 1.67 mW for each SRAM.
+     - ``ir`` of ``shunde_erm_1250``
+     - open

@@ -587,3 +587,95 @@ Vt
 
 LVT is the base flavour for flops, clock cells and logic. SLVT is used only
 where timing repair needs it, at most 28% of cells.
+
+Speed grade 1250
+----------------
+
+The same block is built a second time as ``shunde_erm_1250``, with
+``core_clk`` at 800 ps (1.25 GHz). RTL, channel count, outline, pin order,
+macro placement, power grid and clock structure are those of the 1.125 GHz
+grade, and so are the limits but the period and the SRAM power, which
+scales with the clock to 1.67 mW for each macro. ``make GRADE=1250`` builds
+the grade in ``build/shunde_erm_1250``. Both grades read their clock
+periods from their locked limits, so the constraints, the synthesis target
+and the bench period of a grade cannot drift apart.
+
+Budgets
+~~~~~~~
+
+At 800 ps a register-to-register path inside a lane or unit has 773 ps
+before OCV. A path between lanes through the merge unit also loses the
+skew and the clock OCV between far lanes, about 59 ps on the release tree,
+so it has about 714 ps. The bank read leaves about 480 ps after the SRAM
+clock-to-output and its derate. The port budgets are absolute and leave
+283 ps inside for event ingress and 373 ps for spike egress. The AHB-Lite
+port and scan shift keep their clocks.
+
+Crossing bounds are two periods of the capturing clock less the 80 ps skew
+limit, because a bridge field or a reset is used two edges after its
+request, acknowledge or pin reaches the first synchronizer stage.
+
+============================ ============ ============
+crossing                     1.125 GHz    1.25 GHz
+============================ ============ ============
+into ``core_clk``, func       1,698 ps     1,520 ps
+into ``fab_clk``, func       3,920 ps     3,920 ps
+any, shift                   9,920 ps     9,920 ps
+============================ ============ ============
+
+Path classes at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the final database of the 1.125 GHz release run (Route 10) with
+the grade's constraints at SS, on the flow's own extraction. It misses by
+65.6 ps, with 497 failing endpoints and -13.7 ns of total negative slack.
+Every path that had less than about 90 ps of margin at 889 ps fails, so
+the classes below are the ones the grade must close.
+
+==================================== ========= ========= =====================================
+class                                worst     endpoints worst path
+==================================== ========= ========= =====================================
+lanes through the merge unit (R8)    -65.6 ps  12        lane 4 queue count to lane 7 queue count
+butterfly stages                     -55.8 ps  112       stage 3 node 3 output register
+remapper and ingress                 -54.2 ps  122       offer hash to the event register
+accumulate loop, L2 to L3            -53.0 ps  108       L2 slot to L3 membrane
+spike egress port                    -48.7 ps  123       ``spk_ready`` to ``spk_data``
+event and spike counters             -45.1 ps  12        remapper count to the drop counter
+weight file registered read          -14.8 ps  8         butterfly output to the tap register
+accumulate loop, L3 forwarding       +17.1 ps  0         L3 membrane to the L2 forward register
+bank read                            +407.0 ps 0         SRAM output to the L2 read register
+==================================== ========= ========= =====================================
+
+The lane-to-lane path has 770 ps of data in 16 cells with little wire, and
+lane 4 is clocked 59 ps later than lane 7. Useful skew cannot serve it,
+because the same logic runs from every lane to every other and back.
+
+Means
+~~~~~
+
+The means are taken in this order, and each is judged at placement, at the
+clock tree or at global route from the path reports before a run goes on to
+detailed routing.
+
+* Synthesis and repair at 800 ps. The grade is synthesized with the ABC
+  target at 800 ps, and every repair step works to the grade's period.
+* SLVT by slack. Timing repair may swap a cell to SLVT only while its path
+  misses the repair margin, and it tries the swap before a larger size.
+  Clock cells stay LVT, since the tree is built first and repair leaves
+  clock nets alone, and hold delay cells are LVT only. An SLVT cell is 15 to
+  17% faster at SS and leaks about ten times as much (an AND2x2 at TT leaks
+  1.7 nW in LVT and 17.1 nW in SLVT), so 1,000 swaps add about 15 uW and
+  the 28% ceiling of about 14,300 cells would add about 0.2 mW against
+  1.36 mW of leakage in Route 10. A swap speeds the path's early side too,
+  so hold repair at FF runs after it.
+* Sizing, by the same repair steps.
+* Placement. Each lane's L1 to L3 registers stay beside their bank channel,
+  as the floorplan already keeps them, and the merge unit sits between the
+  lane channels on the east side.
+* Useful skew only inside the 80 ps skew limit, and never on the paths
+  between lanes, which run both ways.
+* RTL only where a timing report shows that none of the above reaches. The
+  prepared change for R8 registers the merge unit's grant before it pops a
+  lane, so that no path runs from a lane through the arbiter to another lane
+  in one cycle. It costs one cycle of spike latency and changes neither
+  fixed latency. Any RTL change goes into both grades.

@@ -33,6 +33,19 @@ repair_setup_hold
 repair_shift_mode -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
+
+# SECOND ROUND
+# The nets that the round above made are estimated without a wire until its
+# incremental route ends. In the grade at 800 ps a hold buffer on spk_ready
+# looked free in the round and cost 93 ps once routed, so setup and hold are
+# repaired once more on the finished guides.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_setup_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_second.rpt
 check_placement -verbose
 global_connect
 

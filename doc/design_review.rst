@@ -148,6 +148,25 @@ budgets at 800 ps and the release run's figures.
      - fix
      - test or run
      - state
+   * - R8
+     - Route 10's worst path before its ECO stage ran from lane 4's queue
+       count through the merge arbiter to lane 7's queue count. Timed at
+       800 ps it misses by 65.6 ps, with 770 ps of data in 16 cells and
+       lane 4 clocked 59 ps after lane 7. Useful skew cannot help, since
+       the same logic runs from every lane to every other and back.
+     - high
+     - Paths between lanes are budgeted at about 714 ps. The arbitration
+       is restructured (the merge unit registers its grant and counts the
+       pop in flight, at one more cycle of spike latency) or the arbiter is
+       placed between the lane channels, whichever the placed timing
+       supports. The restructured RTL was written and passes the bench (16
+       of 16 runs, 8.098 cycles per event) and the mutants (one survivor,
+       in the new grant logic), but it was not taken: with the grade's own
+       repair the class has +30.9 ps at global route (Grade 01), so the RTL
+       stays as released.
+     - class timing at 800 ps at global route (Grade 01) and on the routed
+       database (Grade 02); both grades signed off
+     - open
    * - R9
      - The reset pins were bounded by one period of ``core_clk``. At 800 ps
        the path from ``core_rst_n`` to ``evt_ready``, with the output

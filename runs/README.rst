@@ -17,6 +17,10 @@ router's count and the kit deck's judged markers. ``signoff.csv`` holds the
 main figures of the latest recorded run, which the command's ``record``
 check compares.
 
+The ``grade_`` records are runs of the 1.25 GHz grade (``GRADE=1250``,
+800 ps), with figures at 800 ps. Up to the final stage they are the flow's
+own figures at the end of the stage.
+
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================
 record          stage reached     WNS ps    TNS ps     hold ps   overflow   DRC    area um2   note
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================
@@ -41,4 +45,5 @@ route_08        VT swap           +19.9     0          +8.8      0          0   
 cts_05          global route      +15.3     0          +9.1      0          --     --         0565000 from empty: clock 332.0 / 56.2 ps at SS, estimated; 630 ties fewer
 route_09        sign-off          +29.4     0          +9.4      0          0      7,976      2f9a0df (clone of 76599a2, slew script updated mid-run): SIGNOFF PASS, all own checks
 route_10        sign-off          +23.4     0          +9.3      0          0      7,975      release run, clean clone of 84f52ac, 12 threads: SIGNOFF PASS, all own checks
+grade_01        global route      -46.5     -1,631     +10.0     0          --     --         1.25 GHz grade, clean clone of 0a1b969, 8 threads; hold cell on spk_ready
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -154,6 +154,7 @@ $(OUT)/8_eco.sha: FORCE | $(OUT)/8_droute.odb
 	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN HOLD_MARGIN DROUTE_END_ITERATION)
 
 $(OUT)/8_eco.odb: $(OUT)/8_eco.sha
+	$(call run,8_eco_extract,ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl)
 	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
 
 .PHONY: eco
@@ -172,9 +173,8 @@ $(OUT)/8_vt.odb: $(OUT)/8_vt.sha
 vt-swap: $(OUT)/8_vt.odb
 
 # 8 SLEW REPAIR
-# The ECO's route of every net can leave nets over the slew limit. They are
-# buffered with every placed cell locked, and only their nets are routed
-# again.
+# The ECO's route can leave nets over the slew limit. They are buffered
+# with every placed cell locked, and only their nets are routed again.
 $(OUT)/8_slew.sha: FORCE | $(OUT)/8_vt.odb
 	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS DROUTE_END_ITERATION)
 

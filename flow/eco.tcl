@@ -1,12 +1,7 @@
 source flow/common.tcl
 
 load_stage 8_droute
-read_timing_libraries {SS FF}
-apply_dont_use
-set_parasitics
 set block [ord::get_db_block]
-set report_dir $results/reports
-file mkdir $report_dir
 
 # NAMES
 # Verilog and SPEF keep instances and nets in one name space, so a net that
@@ -23,9 +18,23 @@ foreach net [$block getNets] {
 puts "ECO: $renamed nets renamed"
 
 # PARASITICS
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/8_eco_routed.spef
+# Extraction rewrites the wire of every net and drops the router's patches
+# (98,024 in Route 10). The router reads such wires back with shorts to the
+# rails and 37,890 markers in a 20 um square of Route 10, against one as
+# routed. The routed database is therefore extracted in a session of its own
+# (ECO_EXTRACT) that is not saved, and this session reads its SPEF.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/8_eco_routed.spef
+  exit
+}
+
+read_timing_libraries {SS FF}
+apply_dont_use
+set_parasitics
+set report_dir $results/reports
+file mkdir $report_dir
 read_spef_corners $results/8_eco_routed.spef {SS FF}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -33,10 +42,32 @@ puts "ECO: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Each cell's location, orientation and master, and each signal net's pins
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
 }
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set places [cell_places $block]
+set pins [net_pins $block]
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
@@ -53,34 +84,90 @@ set_case_analysis 0 [get_ports scan_en]
 
 # CLOCK LEAVES
 # Leaf slew is judged in the slew stage after the VT swap, on the extraction
-# of the last route: the route of every net below changes it, and an
-# upsizing judged here at SS made its leaf's sinks the earliest of Route 05.
+# of the last route: the route below can change it, and an upsizing judged
+# here at SS made its leaf's sinks the earliest of Route 05.
 
 # SETUP AND HOLD
-# Every net is routed again below, so setup gets the flow's margin back
-# (+5.1 ps at SS in Route 04) before the router's variation eats it.
 repair_setup_hold
 detailed_placement
 check_placement -verbose
 
 # ROUTING
-# The global routes of nets on new, moved or resized cells are redone. The
-# detailed router does not take the routed wires as they stand (an attempt
-# that kept them met 733,467 violations a third of the way through its first
-# pass), so every signal wire is removed and drawn again from the guides.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $locations $name] || [dict get $locations $name] ne $now} {
-    incr touched
+# A net is routed again when it gained or lost a pin, or when a cell on it
+# was inserted, moved, flipped or resized. This is judged after legalization,
+# which also shifts neighbours of the new cells. Every other wire is kept, and
+# the detailed router takes it as routed in its first three passes.
+set moved [dict create]
+dict for {name place} [cell_places $block] {
+  if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+    dict set moved $name 1
   }
 }
-puts "ECO: $touched cells new, moved or resized"
-global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+set reroute [dict create]
+dict for {name now} [net_pins $block] {
+  if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+    dict set reroute $name 1
+    continue
+  }
+  foreach pin $now {
+    if {[llength $pin] == 2 && [dict exists $moved [lindex $pin 0]]} {
+      dict set reroute $name 1
+      break
+    }
+  }
+}
+puts "ECO: [dict size $moved] cells new, moved or resized, [dict size $reroute] nets changed"
+
+# The router saves a wire that it cut at the edge of one of its tiles with
+# no extension at the cut, and reads such an end back as a connection to the
+# pin under it. The tile on the far side of the cut then holds the pin but
+# none of its access points, and stops (DRT-1231 in Route 08). Nets with such
+# an end on one of their pins are routed again as well.
+set grid [$block getGCellGrid]
+set edges_x [dict create]
+set edges_y [dict create]
+foreach x [$grid getGridX] {
+  dict set edges_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edges_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op != $::odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0 || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict set reroute [$net getName] 1
+        incr cut
+        break
+      }
+    }
+    if {[dict exists $reroute [$net getName]]} {
+      break
+    }
+  }
+}
+puts "ECO: $cut nets with a wire cut on a pin, [dict size $reroute] nets routed again"
+
+global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_connect
@@ -99,5 +186,8 @@ if {[file exists $report_dir/8_eco_drc.rpt]} {
   close $channel
 }
 puts "ECO detailed route: $violations violations"
+if {![design_is_routed -verbose]} {
+  error "ECO: nets left without a route"
+}
 
 save_stage 8_eco

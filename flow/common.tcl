@@ -207,3 +207,101 @@ proc report_stage_timing {report_dir stage} {
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $paths
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $paths
 }
+
+# PARTIAL REROUTE
+# Each cell's location, orientation and master, and each signal net's pins
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The nets whose pins changed since the cell places and net pins given, or
+# that have a pin on a cell that is new, moved, flipped or resized.
+proc changed_nets {block places pins} {
+  set moved [dict create]
+  dict for {name place} [cell_places $block] {
+    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set reroute [dict create]
+  dict for {name now} [net_pins $block] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+      dict set reroute $name 1
+      continue
+    }
+    foreach pin $now {
+      if {[llength $pin] == 2 && [dict exists $moved [lindex $pin 0]]} {
+        dict set reroute $name 1
+        break
+      }
+    }
+  }
+  puts "reroute: [dict size $moved] cells new, moved or resized, [dict size $reroute] nets changed"
+
+  # The router saves a wire that it cut at the edge of one of its tiles with
+  # no extension at the cut, and reads such an end back as a connection to
+  # the pin under it. The tile on the far side of the cut then holds the pin
+  # but none of its access points, and stops: in Route 08 a cut at
+  # x = 83.790 um lay on the M2 pin of u_lane[5].l1_word[6]$_DFF_P_/SI, whose
+  # access points are all west of it (DRT-1231). Nets with such an end on one
+  # of their pins are routed again as well.
+  set grid [$block getGCellGrid]
+  set edges_x [dict create]
+  set edges_y [dict create]
+  foreach x [$grid getGridX] {
+    dict set edges_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edges_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set cut 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op != $::odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0 || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict set reroute [$net getName] 1
+          incr cut
+          break
+        }
+      }
+      if {[dict exists $reroute [$net getName]]} {
+        break
+      }
+    }
+  }
+  puts "reroute: $cut nets with a wire cut on a pin"
+  return $reroute
+}

@@ -42,30 +42,6 @@ puts "ECO: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Each cell's location, orientation and master, and each signal net's pins
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $places
-}
-
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]
-    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -97,71 +73,8 @@ check_placement -verbose
 # was inserted, moved, flipped or resized. This is judged after legalization,
 # which also shifts neighbours of the new cells. Every other wire is kept, and
 # the detailed router takes it as routed in its first three passes.
-set moved [dict create]
-dict for {name place} [cell_places $block] {
-  if {![dict exists $places $name] || [dict get $places $name] ne $place} {
-    dict set moved $name 1
-  }
-}
-set reroute [dict create]
-dict for {name now} [net_pins $block] {
-  if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
-    dict set reroute $name 1
-    continue
-  }
-  foreach pin $now {
-    if {[llength $pin] == 2 && [dict exists $moved [lindex $pin 0]]} {
-      dict set reroute $name 1
-      break
-    }
-  }
-}
-puts "ECO: [dict size $moved] cells new, moved or resized, [dict size $reroute] nets changed"
-
-# The router saves a wire that it cut at the edge of one of its tiles with
-# no extension at the cut, and reads such an end back as a connection to the
-# pin under it. The tile on the far side of the cut then holds the pin but
-# none of its access points, and stops (DRT-1231 in Route 08). Nets with such
-# an end on one of their pins are routed again as well.
-set grid [$block getGCellGrid]
-set edges_x [dict create]
-set edges_y [dict create]
-foreach x [$grid getGridX] {
-  dict set edges_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set edges_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set cut 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op != $::odb::dbWireDecoder_POINT_EXT} {
-      continue
-    }
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension != 0 || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        dict set reroute [$net getName] 1
-        incr cut
-        break
-      }
-    }
-    if {[dict exists $reroute [$net getName]]} {
-      break
-    }
-  }
-}
-puts "ECO: $cut nets with a wire cut on a pin, [dict size $reroute] nets routed again"
+set reroute [changed_nets $block $places $pins]
+puts "ECO: [dict size $reroute] nets routed again"
 
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
 foreach name [dict keys $reroute] {

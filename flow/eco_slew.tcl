@@ -67,10 +67,10 @@ report_worst_slack -min -digits 1
 # LOCKED PLACEMENT
 # Only new and resized cells may move, so that every wire but those of the
 # repaired nets stays as routed.
-set locations [dict create]
+set places [cell_places $block]
+set pins [net_pins $block]
 set locked {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -187,26 +187,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ROUTING
-# The global routes of the nets on new or resized cells are redone, and
-# every signal wire is drawn again from the guides, as in the ECO stage.
-# Route 08 kept the wires of all other nets, and the detailed router then
-# stopped in its first pass on a flop's scan input that it found without
-# an access point (DRT-1231); taking up the wires of every net on the
-# cells of the repaired nets as well stopped it on the same pin.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
-    continue
-  }
-  incr touched
-}
-puts "ECO slew: $touched cells new or resized"
+# A net is routed again when it gained or lost a pin, or when a cell on it
+# was inserted, moved, flipped or resized. Every other wire is kept, and the
+# detailed router takes it as routed in its first three passes.
+set reroute [changed_nets $block $places $pins]
+puts "ECO slew: [dict size $reroute] nets routed again"
+
 global_route -end_incremental -congestion_report_file $report_dir/8_slew_congestion.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_connect
@@ -225,5 +216,8 @@ if {[file exists $report_dir/8_slew_drc.rpt]} {
   close $channel
 }
 puts "ECO slew detailed route: $violations violations"
+if {![design_is_routed -verbose]} {
+  error "ECO slew: nets left without a route"
+}
 
 save_stage 8_slew

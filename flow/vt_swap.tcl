@@ -66,7 +66,11 @@ foreach pin [get_pins -hierarchical *] {
 set swapped 0
 set channel [open $swap_list w]
 dict for {name slew} $drivers {
-  set inst [$block findInst $name]
+  # The timer escapes the brackets of bus names, the database does not.
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    error "VT swap: driver $name not found in the database"
+  }
   set master [[$inst getMaster] getName]
   set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]]
   if {![string match *_ASAP7_75t_L $master] || $twin eq "NULL"} {

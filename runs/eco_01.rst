@@ -66,7 +66,7 @@ end, our extraction
 
 Every route ended with 0 violations and ``design_is_routed`` held. The
 router's first two passes still visit every tile of the die, so each stage
-took about as long on four threads (78 and 79 minutes) as the full reroute
+took about as long on four threads (82 and 79 minutes) as the full reroute
 on twelve. Setup ends 7.1 ps lower, because the full reroute had redrawn the
 worst path (lane 4's queue count through the merge unit), which the partial
 one leaves as the detailed route drew it. The final stage, the views and

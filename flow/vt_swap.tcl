@@ -56,7 +56,8 @@ foreach pin [get_pins -hierarchical *] {
   }
   set slew [expr {max($rise, $fall)}]
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set name [get_full_name [get_cells -of_objects $driver]]
+    # The timer drops the escapes of bus names that the database keeps.
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
     if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
       dict set drivers $name $slew
     }
@@ -66,8 +67,7 @@ foreach pin [get_pins -hierarchical *] {
 set swapped 0
 set channel [open $swap_list w]
 dict for {name slew} $drivers {
-  # The timer escapes the brackets of bus names, the database does not.
-  set inst [$block findInst [string map {\\ {}} $name]]
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "VT swap: driver $name not found in the database"
   }

@@ -166,7 +166,9 @@ budgets at 800 ps and the release run's figures.
        stays as released.
      - class timing at 800 ps at global route (Grade 01) and on the routed
        database (Grade 02); both grades signed off
-     - open
+     - Grade 02: +35.0 ps after detailed route, and none among the five
+       worst ``core_clk`` paths of the command's setup report (all from
+       ``spk_ready``); open until both grades are signed off
    * - R9
      - The reset pins were bounded by one period of ``core_clk``. At 800 ps
        the path from ``core_rst_n`` to ``evt_ready``, with the output
@@ -180,11 +182,12 @@ budgets at 800 ps and the release run's figures.
        1,698 ps (1.125 GHz) and 1,520 ps (1.25 GHz) into ``core_clk``,
        3,920 ps into ``fab_clk`` and 9,920 ps in shift mode.
      - ``crossings``, ``constrained`` and ``slack`` of both grades
-     - open
+     - pass in Grade 02 (1.25 GHz, not signed off); the 1.125 GHz grade
+       has not run with the new bounds
    * - R10
      - The grade's limits counted 1.5 mW for each SRAM, the figure at
        1.125 GHz, so the IR check would not test the grade's power.
      - low
      - The grade's limits count 1.67 mW for each SRAM.
      - ``ir`` of ``shunde_erm_1250``
-     - open
+     - passes in Grade 02: 1.98% VDD, 2.03% VSS

@@ -14,11 +14,14 @@ because it looked the timer's name up in the database, where bus names keep
 their escapes.
 
 **SIGNOFF FAIL**, on four M6.W.3 markers of the clock trunk (see DRC
-below). Setup +4.3 ps at SS and hold +8.8 ps at FF at 800 ps, every other
-check of the command, every own check and the simulations pass. Three
-checks that need the synthesized netlist (``gatesim``, ``size``,
-``equiv``) stopped because this build folder began at the clock tree; they
-were run again with Grade 01's netlist (see below).
+below). Setup +4.3 ps at SS and hold +8.8 ps at FF at 800 ps. Three checks
+that need the synthesized netlist (``gatesim``, ``size``, ``equiv``)
+stopped because this build folder began at the clock tree. With Grade 01's
+synthesized netlist copied in (the same netlist, byte for byte), a run of
+those three alone passed (gatesim 24 of 24, size 2 of 2, equiv 6 of 6).
+Every other check of the command, every own check, the scan shift
+simulation (8 chains of 1,317 flops and one of 116) and the reset
+simulation pass.
 
 .. image:: grade_02.png
    :width: 480
@@ -42,8 +45,10 @@ slew repair         2,620 s   297 pins over 256 ps on 16 nets, 82 buffers; 125 n
                               (1,086, 126, 90, 21, 16, 11, 11, 0)
 final, views        4 min     GDS, abstract, netlists, SPEF, four timing models
 signoff             1,069 s   SIGNOFF FAIL: 23 pass; drc fails, gatesim, size and equiv
-                              stopped for the missing synthesized netlist
-own checks, sims    5 min     all six own checks pass
+                              stopped for the missing synthesized netlist and pass when
+                              run again with it (204 s)
+own checks, sims    4 min     all six own checks, the scan shift and the reset simulation
+                              pass
 =================== ========= ===========================================================
 
 The detailed route shared the machine with other runs, so its time is not

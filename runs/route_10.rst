@@ -138,3 +138,14 @@ and are estimates.
 
 ``runs/route_10.png`` is the final layout of this run, and
 ``runs/signoff.csv`` holds its recorded figures.
+
+DRC found later
+---------------
+
+The command's DRC runs on a draw of 41 of the die's 204 windows. Run again
+on this database with two other draws (``signoff run --only drc --seed 2``
+and ``--seed 3``, at commit 033ce31 of the checkout that ran Route 10), it
+failed on 4 and 10 markers of M6.W.3 (M6 width an even multiple of its
+minimum) on the clock trunk, for example at (82.16, 54.74) um. The trunk's
+non-default rule draws it 64 nm wide, twice the minimum, which the kit
+forbids on M6 and M7. The default draw of the release run missed the trunk.

@@ -11,6 +11,11 @@ Views
 ``make views`` and ``make gds`` build every view from the routed database
 into the build folder; ``make signoff`` builds them all.
 
+The views of release 1.0 carry a known DRC defect: the clock trunk is drawn
+64 nm wide on M6 and M7, which the kit's rules M6.W.3 and M7.W.3 forbid
+(README, Open items). The 1.25 GHz grade, ``shunde_erm_1250``
+(``make GRADE=1250``), has no released views yet.
+
 =================== ================================ ==============================================
 view                file in the build folder         contents
 =================== ================================ ==============================================

@@ -46,6 +46,7 @@ cts_05          global route      +15.3     0          +9.1      0          --  
 route_09        sign-off          +29.4     0          +9.4      0          0      7,976      2f9a0df (clone of 76599a2, slew script updated mid-run): SIGNOFF PASS, all own checks
 route_10        sign-off          +23.4     0          +9.3      0          0      7,975      release run, clean clone of 84f52ac, 12 threads: SIGNOFF PASS, all own checks
 eco_01          slew stage        +16.3     0          +8.3      0          0      --         Route 10's databases, partial reroute in the ECO and slew stages, 4 threads
+trunk_01        final, DRC only   --        --         --        --         0      --         Route 10's database, trunk rule at 96 nm: 3 DRC draws pass (2 had failed)
 grade_01        global route      -46.5     -1,631     +10.0     0          --     --         1.25 GHz grade, clean clone of 0a1b969, 8 threads; hold cell on spk_ready
 grade_02        sign-off          +4.3      0          +8.8      0          4      8,006      from Grade 01's tree, by hand: SIGNOFF FAIL on M6.W.3 (trunk rule); +25.5 before ECO
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -151,7 +151,7 @@ droute: $(OUT)/8_droute.odb
 # Fixes on the routed database that sign-off called for, with only the
 # touched nets routed again.
 $(OUT)/8_eco.sha: FORCE | $(OUT)/8_droute.odb
-	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN HOLD_MARGIN DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN ECO_HOLD_MARGIN DROUTE_END_ITERATION)
 
 $(OUT)/8_eco.odb: $(OUT)/8_eco.sha
 	$(call run,8_eco_extract,ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl)

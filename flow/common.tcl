@@ -75,12 +75,16 @@ proc set_hold_cells {allowed} {
 }
 
 # Setup first, then hold with margin at both corners. SLVT is offered to
-# both, and the delay cells to hold repair.
-proc repair_setup_hold {} {
+# both, and the delay cells to hold repair. The hold margin is HOLD_MARGIN
+# unless the caller gives one.
+proc repair_setup_hold {{hold_margin ""}} {
+  if {$hold_margin eq ""} {
+    set hold_margin $::env(HOLD_MARGIN)
+  }
   set_repair_vt 1
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   set_hold_cells 1
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_hold_cells 0
   set_repair_vt 0
 }

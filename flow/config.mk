@@ -77,6 +77,12 @@ export CTS_RELOCATE_GAIN = 5
 # TIMING REPAIR
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 10
+# The ECO on the routed database repairs hold only where it fails. Its
+# session times the new nets of a repair without a wire (EST-0027), and in
+# Grade 02 a delay cell that it added for margin alone, on the net that feeds
+# all 64 spk_data enables, took setup from +25.5 to +5.8 ps. The margin comes
+# from the global route stage.
+export ECO_HOLD_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

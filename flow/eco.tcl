@@ -64,7 +64,8 @@ set_case_analysis 0 [get_ports scan_en]
 # here at SS made its leaf's sinks the earliest of Route 05.
 
 # SETUP AND HOLD
-repair_setup_hold
+# Hold is repaired to ECO_HOLD_MARGIN (flow/config.mk gives the reason).
+repair_setup_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -136,7 +136,9 @@ Speed grade 1250
 ----------------
 
 The plan for the 1.25 GHz grade was reviewed in the same way, against its
-budgets at 800 ps and the release run's figures.
+budgets at 800 ps and the release run's figures. R11 was found in the
+layout after release 1.0, while the grade was built, and applies to both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +170,9 @@ budgets at 800 ps and the release run's figures.
        database (Grade 02); both grades signed off
      - Grade 02: +35.0 ps after detailed route, and none among the five
        worst ``core_clk`` paths of the command's setup report (all from
-       ``spk_ready``); open until both grades are signed off
+       ``spk_ready``). Grade 03 (``make signoff GRADE=1250``): setup
+       +26.7 ps at SS, the worst path in the butterfly's last stage; open
+       until both grades are signed off
    * - R9
      - The reset pins were bounded by one period of ``core_clk``. At 800 ps
        the path from ``core_rst_n`` to ``evt_ready``, with the output
@@ -182,12 +186,30 @@ budgets at 800 ps and the release run's figures.
        1,698 ps (1.125 GHz) and 1,520 ps (1.25 GHz) into ``core_clk``,
        3,920 ps into ``fab_clk`` and 9,920 ps in shift mode.
      - ``crossings``, ``constrained`` and ``slack`` of both grades
-     - pass in Grade 02 (1.25 GHz, not signed off); the 1.125 GHz grade
-       has not run with the new bounds
+     - pass in Grade 02 and Grade 03 (1.25 GHz, not signed off); the
+       1.125 GHz grade has not reached sign-off with the new bounds
    * - R10
      - The grade's limits counted 1.5 mW for each SRAM, the figure at
        1.125 GHz, so the IR check would not test the grade's power.
      - low
      - The grade's limits count 1.67 mW for each SRAM.
      - ``ir`` of ``shunde_erm_1250``
-     - passes in Grade 02: 1.98% VDD, 2.03% VSS
+     - passes in Grade 02 and Grade 03: 1.98% VDD, 2.03% VSS
+   * - R11
+     - Found after release 1.0, in the layout rather than the plan. The
+       clock trunk's rule drew 64 nm wires on M6 and M7, an even multiple
+       of the 32 nm minimum, which the kit's rules M6.W.3 and M7.W.3
+       forbid. The command's DRC checks a draw of 41 of 204 windows, and
+       the release run's draw missed the trunk; draws 2 and 3 found 4 and
+       10 markers on Route 10's database.
+     - high
+     - The rule is 96 nm wide (commit 5f77b09) and spaced at the
+       technology's 72 nm for wide wires (commit e45d847): at 64 nm
+       spacing Grade 03 left a signal wire 64 nm from the 96 nm trunk,
+       which the ``routing`` check failed.
+     - ``drc`` with the default draw and draws 2 and 3, and ``routing``,
+       in both grades
+     - Trunk 01 (96 nm, Route 10's database, nets routed again): DRC
+       passes with all three draws. Grade 03 (96 nm, 64 nm spacing): DRC
+       passes with the default draw, ``routing`` fails on one marker; no
+       run of commit e45d847 has reached sign-off

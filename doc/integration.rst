@@ -13,8 +13,9 @@ into the build folder; ``make signoff`` builds them all.
 
 The views of release 1.0 carry a known DRC defect: the clock trunk is drawn
 64 nm wide on M6 and M7, which the kit's rules M6.W.3 and M7.W.3 forbid
-(README, Open items). The 1.25 GHz grade, ``shunde_erm_1250``
-(``make GRADE=1250``), has no released views yet.
+(README, Open items). The flow now draws it 96 nm wide with 72 nm spacing,
+but no run with that rule has reached sign-off. The 1.25 GHz grade,
+``shunde_erm_1250`` (``make GRADE=1250``), has no released views yet.
 
 =================== ================================ ==============================================
 view                file in the build folder         contents

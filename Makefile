@@ -139,7 +139,7 @@ groute: $(OUT)/7_groute.odb
 
 # 8 DETAILED ROUTE
 $(OUT)/8_droute.sha: FORCE | $(OUT)/7_groute.odb
-	$(call stamp,$(OUT)/7_groute.odb flow/droute.tcl $(FLOW_COMMON),$(COMMON_VARS) DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/7_groute.odb flow/droute.tcl flow/trunk_rule.tcl $(FLOW_COMMON),$(COMMON_VARS) DROUTE_END_ITERATION)
 
 $(OUT)/8_droute.odb: $(OUT)/8_droute.sha
 	$(call run,8_droute,$(OPENROAD) flow/droute.tcl)
@@ -151,7 +151,7 @@ droute: $(OUT)/8_droute.odb
 # Fixes on the routed database that sign-off called for, with only the
 # touched nets routed again.
 $(OUT)/8_eco.sha: FORCE | $(OUT)/8_droute.odb
-	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN ECO_HOLD_MARGIN DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_droute.odb flow/eco.tcl flow/trunk_rule.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) SETUP_MARGIN ECO_HOLD_MARGIN DROUTE_END_ITERATION)
 
 $(OUT)/8_eco.odb: $(OUT)/8_eco.sha
 	$(call run,8_eco_extract,ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl)
@@ -176,7 +176,7 @@ vt-swap: $(OUT)/8_vt.odb
 # The ECO's route can leave nets over the slew limit. They are buffered
 # with every placed cell locked, and only their nets are routed again.
 $(OUT)/8_slew.sha: FORCE | $(OUT)/8_vt.odb
-	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl flow/trunk_rule.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS DROUTE_END_ITERATION)
 
 $(OUT)/8_slew.odb: $(OUT)/8_slew.sha
 	$(call run,8_slew,$(OPENROAD) flow/eco_slew.tcl)

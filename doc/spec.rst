@@ -523,8 +523,9 @@ toward the north and east. The tree is built in six parts.
 * Trunk. A BUFx24 root buffer at the ``core_clk`` pin drives the trunk net to
   a BUFx24 tap near the centre of the core, and repair adds one repeater on
   it. The trunk and the gate tap's net have a rule of triple width (96 nm)
-  on M6 and M7, spaced by the technology's 72 nm for wide wires, and are
-  planned there. Release 1.0 drew them at double width and spacing
+  on M6 and M7 and are planned there. The detailed router spaces the rule
+  at the technology's 72 nm for wide wires; the global router counts it at
+  64 nm, two tracks, since three made it fail. Release 1.0 drew them at double width and spacing
   (64 nm), which the kit's width rules M6.W.3 and M7.W.3 forbid. Before commit 0463c08 the rule
   was written in a form the tool rejected with a warning, so no routed run
   up to Route 07 had it, and the global router put the trunk on M4 and M5

@@ -95,12 +95,8 @@ detailed_placement
 # Layer and value pairs: a layer range such as M6:M7 is one list item.
 # The width is three times the layers' 32 nm minimum: the kit's rules M6.W.3
 # and M7.W.3 forbid an even multiple, and the 64 nm of release 1.0 drew
-# M6.W.3 markers on the trunk (Trunk 01). The spacing is the technology
-# LEF's for a wire wider than 33 nm on M6 and M7 (72 nm). With the rule's
-# spacing at 64 nm the router left a signal wire two tracks from the 96 nm
-# trunk, 64 nm away, reported clean, and the command's routing check failed
-# it (Grade 03).
-create_ndr -name clock_trunk -spacing {M6:M7 0.072} -width {M6:M7 0.096}
+# M6.W.3 markers on the trunk (Trunk 01).
+create_ndr -name clock_trunk -spacing {M6:M7 0.064} -width {M6:M7 0.096}
 assign_ndr -ndr clock_trunk -net core_clk_trunk
 assign_ndr -ndr clock_trunk -net core_clk_gates
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/trunk_rule.tcl
 
 load_stage 7_groute
 set report_dir $results/reports
@@ -8,6 +9,7 @@ file mkdir $report_dir
 # Signals and clocks stay on M2 to M7, since M8 and M9 carry the NPU grid.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+trunk_rule_spacing detailed
 detailed_route \
   -output_drc $report_dir/8_droute_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \

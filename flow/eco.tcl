@@ -1,7 +1,9 @@
 source flow/common.tcl
+source flow/trunk_rule.tcl
 
 load_stage 8_droute
 set block [ord::get_db_block]
+trunk_rule_spacing global
 
 # NAMES
 # Verilog and SPEF keep instances and nets in one name space, so a net that
@@ -88,6 +90,7 @@ global_connect
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+trunk_rule_spacing detailed
 detailed_route \
   -output_drc $report_dir/8_eco_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \

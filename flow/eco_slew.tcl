@@ -1,6 +1,8 @@
 source flow/common.tcl
+source flow/trunk_rule.tcl
 
 load_stage 8_vt
+trunk_rule_spacing global
 # TT is read for the clock leaves, whose limit the specification gives at TT.
 read_timing_libraries {SS TT FF}
 apply_dont_use
@@ -204,6 +206,7 @@ global_connect
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+trunk_rule_spacing detailed
 detailed_route \
   -output_drc $report_dir/8_slew_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \

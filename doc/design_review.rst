@@ -203,13 +203,14 @@ grades.
        the release run's draw missed the trunk; draws 2 and 3 found 4 and
        10 markers on Route 10's database.
      - high
-     - The rule is 96 nm wide (commit 5f77b09) and spaced at the
-       technology's 72 nm for wide wires (commit e45d847): at 64 nm
-       spacing Grade 03 left a signal wire 64 nm from the 96 nm trunk,
-       which the ``routing`` check failed.
+     - The rule is 96 nm wide (commit 5f77b09), and the detailed router
+       spaces it at the technology's 72 nm for wide wires (commit
+       e419728): at 64 nm spacing Grade 03 left a signal wire 64 nm from
+       the 96 nm trunk, which the ``routing`` check failed. The global
+       router keeps 64 nm, since at 72 nm it stopped on GRT-0228.
      - ``drc`` with the default draw and draws 2 and 3, and ``routing``,
        in both grades
      - Trunk 01 (96 nm, Route 10's database, nets routed again): DRC
        passes with all three draws. Grade 03 (96 nm, 64 nm spacing): DRC
        passes with the default draw, ``routing`` fails on one marker; no
-       run of commit e45d847 has reached sign-off
+       run of commit e419728 has reached sign-off

@@ -72,6 +72,12 @@ DRC                             passes                4 markers of M6.W.3   pass
 routing                         passes                passes                1 marker, M6 spacing
 =============================== ===================== ===================== =====================
 
+In its first pass the global router dropped the non-default rule of
+``clknet_0_core_clk_tree`` to reduce congestion (GRT-0273), as Route 10's
+did; the 1.125 GHz grade's global route of this clone dropped that of
+``clknet_0_u_lane[6].gclk``. The rule's nets are not listed in the flow's
+reports, so whether a dropped rule matters was not read.
+
 With no hold cell added in the ECO stage, setup keeps the margin of the
 detailed route: +27.2 ps on our extraction before the ECO and +26.7 ps in
 the command's timing, against +5.8 and +4.3 ps in Grade 02. The worst setup
@@ -92,8 +98,11 @@ stage with 0 violations. The command's ``routing`` check, which holds nets
 with a non-default rule to the LEF's spacing (as its note says), found the
 gap. With the 64 nm width of release 1.0, a wire two tracks away lies
 80 nm from the trunk, so the rule's spacing had covered the table until
-the width changed. Commit e45d847 spaces the rule at 72 nm, which needs a
-new clock tree stage; no run of that commit has reached sign-off yet.
+the width changed. Commit e45d847 spaced the rule at 72 nm in the clock
+tree stage; in a fresh clone of it the 1.125 GHz grade's global route
+stopped on GRT-0228 in its first pass, with the rule charged three tracks,
+and the run was given up. Commit e419728 keeps 64 nm for the global router
+and gives the rule the LEF's 72 nm before each detailed route.
 
 The 1.125 GHz grade
 -------------------

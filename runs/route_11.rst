@@ -2,8 +2,8 @@ Route 11
 ========
 
 The 1.125 GHz grade with the flow after release 1.0, in the clone that
-made Grade 03, on twelve threads. Unfinished: it has reached the ECO stage
-and is to go on from there.
+made Grade 03, on twelve threads. Unfinished: the ECO stage has ended, and
+the run is to go on from the VT swap.
 
 The clone was made at commit 5f77b09 with an empty build folder. Its
 ``make groute`` ran there alongside Grade 03 (at nice 10). The clone was
@@ -27,10 +27,10 @@ global route        1,139 s   no overflow; GRT-0273 dropped the rule of
 detailed route      4,135 s   0 violations after 9 passes (26,440, 4,812, 3,962, 484, 98,
                               11, 1, 1, 0); the trunk rule at 72 nm spacing
                               (``clock_trunk on M6: width 96 nm, spacing 72 nm``)
-ECO                 --        our extraction before: setup +33.3 ps, hold -0.2 ps (Route 10:
-                              +16.5 / +4.4 ps); 1 endpoint with a hold violation, 4 slew
-                              violations; 58 nets to route again; the stage had not
-                              ended when this record was written
+ECO                 1,981 s   our extraction before: setup +33.3 ps, hold -0.2 ps (Route 10:
+                              +16.5 / +4.4 ps); 1 buffer for 4 slew violations, 1 hold
+                              buffer; 58 nets routed again, 0 violations after 5 passes
+                              (388, 37, 34, 4, 0)
 =================== ========= ===========================================================
 
 The placement differs from Route 10's because it is timing-driven and

@@ -176,7 +176,7 @@ vt-swap: $(OUT)/8_vt.odb
 # The ECO's route can leave nets over the slew limit. They are buffered
 # with every placed cell locked, and only their nets are routed again.
 $(OUT)/8_slew.sha: FORCE | $(OUT)/8_vt.odb
-	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl flow/trunk_rule.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS DROUTE_END_ITERATION)
+	$(call stamp,$(OUT)/8_vt.odb $(OUT)/8_vt_routed.spef flow/eco_slew.tcl flow/trunk_rule.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS) ECO_SLEW_MARGIN ECO_SLEW_FANOUT ECO_SLEW_BUFFER ECO_LEAF_BUFFER ECO_LEAF_SLEW_PS SLEW_HOLD_MARGIN DROUTE_END_ITERATION)
 
 $(OUT)/8_slew.odb: $(OUT)/8_slew.sha
 	$(call run,8_slew,$(OPENROAD) flow/eco_slew.tcl)

@@ -83,6 +83,12 @@ export HOLD_MARGIN = 10
 # all 64 spk_data enables, took setup from +25.5 to +5.8 ps. The margin comes
 # from the global route stage.
 export ECO_HOLD_MARGIN = 0
+# The slew stage repairs hold again on the extraction of the ECO stage's
+# route. Our FF extraction read the worst hold endpoint of Route 11 1.5 ps
+# above the command's (+1.6 against +0.1 ps) and that of Grade 03 0.7 ps
+# below it (+4.1 against +4.8 ps); the margin is twice the larger gap. On
+# those databases one endpoint of Route 11 and none of Grade 03 lay under it.
+export SLEW_HOLD_MARGIN = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

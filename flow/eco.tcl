@@ -74,9 +74,14 @@ check_placement -verbose
 # ROUTING
 # A net is routed again when it gained or lost a pin, or when a cell on it
 # was inserted, moved, flipped or resized. This is judged after legalization,
-# which also shifts neighbours of the new cells. Every other wire is kept, and
-# the detailed router takes it as routed in its first three passes.
+# which also shifts neighbours of the new cells. The nets with the clock
+# trunk rule are routed again too (flow/trunk_rule.tcl). Every other wire is
+# kept, and the detailed router takes it as routed in its first three passes.
 set reroute [changed_nets $block $places $pins]
+foreach name [trunk_rule_nets] {
+  dict set reroute $name 1
+}
+puts "reroute: the nets with the trunk rule, [join [trunk_rule_nets] {, }]"
 puts "ECO: [dict size $reroute] nets routed again"
 
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt

@@ -175,6 +175,19 @@ dict for {pin slew} $leaves {
 puts "ECO slew: [llength $resized] clock leaves resized"
 set_max_transition 320 [current_design]
 
+# HOLD
+# The ECO stage's route moves hold too, and no stage after it repaired hold:
+# in Route 11 the scan connection from lane 2's l3_membrane[2] to lane 1's
+# l2_operand[3] read more than 5 ps on our FF extraction before the ECO stage
+# and +1.6 ps after it, and +0.1 ps in the command's. Hold is repaired here
+# in the functional mode, on the extraction of the ECO stage's route, to
+# SLEW_HOLD_MARGIN (flow/config.mk gives the reason for its value).
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_hold_cells 1
+repair_timing -hold -hold_margin $::env(SLEW_HOLD_MARGIN) -setup_margin 0
+set_hold_cells 0
+
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -182,17 +195,20 @@ foreach inst $locked {
   }
 }
 check_placement -verbose
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 puts "ECO slew: after, on the old parasitics of the touched nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ROUTING
 # A net is routed again when it gained or lost a pin, or when a cell on it
-# was inserted, moved, flipped or resized. Every other wire is kept, and the
-# detailed router takes it as routed in its first three passes.
+# was inserted, moved, flipped or resized. The nets with the clock trunk
+# rule are routed again too (flow/trunk_rule.tcl). Every other wire is kept,
+# and the detailed router takes it as routed in its first three passes.
 set reroute [changed_nets $block $places $pins]
+foreach name [trunk_rule_nets] {
+  dict set reroute $name 1
+}
+puts "reroute: the nets with the trunk rule, [join [trunk_rule_nets] {, }]"
 puts "ECO slew: [dict size $reroute] nets routed again"
 
 global_route -end_incremental -congestion_report_file $report_dir/8_slew_congestion.rpt

@@ -44,3 +44,32 @@ proc trunk_rule_spacing {use} {
       $name [expr {[$layer_rule getWidth] * $nm}] [expr {$spacing * $nm}] $use]
   }
 }
+
+# KEPT TRUNK WIRES
+# The ECO and slew stages keep the wires of the nets that they do not change,
+# and the detailed router reads a kept wire at its layer's default width: its
+# reader skips the rule entries of a stored wire (io::Parser::updateNetRouting
+# in OpenROAD's detailed router). A kept trunk wire was thus 32 nm wide to the
+# router, which then drew a new wire 64 nm from it (Grade 03, Route 11), and
+# its own check on that database reports nothing there, where the command's
+# routing check, which reads the trunk at 96 nm, asks 72 nm. So the nets with
+# the trunk rule are routed again in every stage that keeps wires, and the
+# router draws them, and spaces others from them, at the rule's width.
+proc trunk_rule_nets {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "trunk_rule_nets: no clock_trunk rule in the database"
+  }
+  set names {}
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule ne "NULL" && [$net_rule getName] eq "clock_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "trunk_rule_nets: no net carries the clock_trunk rule"
+  }
+  return $names
+}

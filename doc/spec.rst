@@ -525,7 +525,11 @@ toward the north and east. The tree is built in six parts.
   it. The trunk and the gate tap's net have a rule of triple width (96 nm)
   on M6 and M7 and are planned there. The detailed router spaces the rule
   at the technology's 72 nm for wide wires; the global router counts it at
-  64 nm, two tracks, since three made it fail. Release 1.0 drew them at double width and spacing
+  64 nm, two tracks, since three made it fail. The ECO and slew stages,
+  which keep the wires of the nets they do not change, route the rule's
+  nets again all the same: the detailed router reads a kept wire at its
+  layer's default width, and spaced a new wire 64 nm from a kept trunk wire
+  in Grade 03 and Route 11. Release 1.0 drew them at double width and spacing
   (64 nm), which the kit's width rules M6.W.3 and M7.W.3 forbid. Before commit 0463c08 the rule
   was written in a form the tool rejected with a warning, so no routed run
   up to Route 07 had it, and the global router put the trunk on M4 and M5

@@ -207,10 +207,16 @@ grades.
        spaces it at the technology's 72 nm for wide wires (commit
        e419728): at 64 nm spacing Grade 03 left a signal wire 64 nm from
        the 96 nm trunk, which the ``routing`` check failed. The global
-       router keeps 64 nm, since at 72 nm it stopped on GRT-0228.
+       router keeps 64 nm, since at 72 nm it stopped on GRT-0228. The
+       ECO and slew stages route the trunk's nets again (commit 3fcc1c8),
+       since the detailed router reads a kept wire at its layer's default
+       width and so spaced new wires from a kept trunk wire at 64 nm.
      - ``drc`` with the default draw and draws 2 and 3, and ``routing``,
        in both grades
      - Trunk 01 (96 nm, Route 10's database, nets routed again): DRC
        passes with all three draws. Grade 03 (96 nm, 64 nm spacing): DRC
-       passes with the default draw, ``routing`` fails on one marker; no
-       run of commit e419728 has reached sign-off
+       passes with the default draw, ``routing`` fails on one marker.
+       Route 11 (commit e419728, 1.125 GHz): ``routing`` fails on two
+       markers at the same spot, a wire that the slew or ECO stage drew
+       next to the kept trunk. No run of commit 3fcc1c8 has reached
+       sign-off

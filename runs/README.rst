@@ -50,5 +50,5 @@ trunk_01        final, DRC only   --        --         --        --         0   
 grade_01        global route      -46.5     -1,631     +10.0     0          --     --         1.25 GHz grade, clean clone of 0a1b969, 8 threads; hold cell on spk_ready
 grade_02        sign-off          +4.3      0          +8.8      0          4      8,006      from Grade 01's tree, by hand: SIGNOFF FAIL on M6.W.3 (trunk rule); +25.5 before ECO
 grade_03        sign-off          +26.7     0          +4.8      0          0      8,003      make signoff GRADE=1250, clean clone of 5f77b09: SIGNOFF FAIL, 1 routing marker
-route_11        detailed route    +33.3     0          -0.2      0          0      --         1.125 GHz at e419728 (Grade 03's clone); our extraction before the ECO; ECO done, unfinished
+route_11        sign-off          +32.8     0          +0.1      0          0      7,987      1.125 GHz at e419728 (Grade 03's clone): SIGNOFF FAIL, 2 routing markers at the trunk
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

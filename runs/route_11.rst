@@ -113,3 +113,20 @@ pins. The stages after it differ with it.
 
 The detailed route shared the machine for its first half hour with a CI
 run on three threads.
+
+Rule dropped in the global route
+--------------------------------
+
+The global route stage warned GRT-0273, ``Disabled NDR (to reduce
+congestion) for net: clknet_0_u_lane\[6\].gclk``. The warning comes from
+the global router's soft rule step (``FastRouteCore::applySoftNDR`` in
+OpenROAD's global router, read in its source), which charges the net one
+track in place of the rule's count inside the global router and changes
+nothing in the database. Read from this run's final database, the net
+still carries its clock tree rule (``CTS_NDR_7``), as do the 27 other nets
+with a rule. The clock tree's rules keep each layer's default width and
+double its spacing, so the LEF's rules do not depend on them. Whether the
+detailed router kept double spacing around that net, where its guide had
+room for one track, was not measured, nor whether it holds a rule's
+spacing against a kept wire in the ECO and slew stages: its own check
+reported nothing at the trunk, where the rule's 72 nm was not met.

@@ -83,12 +83,24 @@ export HOLD_MARGIN = 10
 # all 64 spk_data enables, took setup from +25.5 to +5.8 ps. The margin comes
 # from the global route stage.
 export ECO_HOLD_MARGIN = 0
-# The slew stage repairs hold again on the extraction of the ECO stage's
-# route. Our FF extraction read the worst hold endpoint of Route 11 1.5 ps
-# above the command's (+1.6 against +0.1 ps) and that of Grade 03 0.7 ps
-# below it (+4.1 against +4.8 ps); the margin is twice the larger gap. On
-# those databases one endpoint of Route 11 and none of Grade 03 lay under it.
-export SLEW_HOLD_MARGIN = 3
+# The slew stage repairs hold again, on the extraction of the ECO stage's
+# route, to a margin of each grade's own.
+# - 1.125 GHz: HOLD_MARGIN, which gave the release runs up to Route 10 their
+#   +9.3 ps at FF. Setup has room for it: +32.8 ps in Route 11, and on that
+#   run's VT swap database, run outside make, a 10 ps repair added 67 delay
+#   cells and left setup at +32.8 ps on the old parasitics.
+# - 1.25 GHz: 3 ps. Setup has less room, and a delay cell for margin alone
+#   on spk_ready took setup from +25.5 to +5.8 ps in Grade 02. Our FF
+#   extraction read the worst hold endpoint of Route 11 1.5 ps above the
+#   command's (+1.6 against +0.1 ps) and that of Grade 03 0.7 ps below it
+#   (+4.1 against +4.8 ps); 3 ps is twice the larger gap. On Grade 03's ECO
+#   database no endpoint lay under it.
+SLEW_HOLD_MARGIN_1125 = $(HOLD_MARGIN)
+SLEW_HOLD_MARGIN_1250 = 3
+export SLEW_HOLD_MARGIN = $(SLEW_HOLD_MARGIN_$(GRADE))
+ifeq ($(SLEW_HOLD_MARGIN),)
+$(error GRADE=$(GRADE): no SLEW_HOLD_MARGIN_$(GRADE) in flow/config.mk)
+endif
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -100,11 +100,13 @@ FF extraction of the detailed route's database (before the ECO stage) only
 two endpoints lay under 5 ps, both bank 6 read address bits (-0.2 and
 +2.9 ps); on the extraction after the ECO stage's route the scan
 connection read +1.6 ps. The ECO stage's route had moved it, and no stage
-after it repaired hold. Commit 3fcc1c8 repairs hold in the slew stage to
-3 ps (``SLEW_HOLD_MARGIN``). Run outside make on this run's VT swap
-database up to the slew stage's route, that repair added one delay cell
-and took the worst hold from +1.6 to +3.1 ps, with setup unchanged at
-+32.8 ps.
+after it repaired hold. Commit 3fcc1c8 repairs hold in the slew stage
+(``SLEW_HOLD_MARGIN``). Run outside make on this run's VT swap database up
+to the slew stage's route, that repair added one delay cell at 3 ps and
+took the worst hold from +1.6 to +3.1 ps, and 67 delay cells at 10 ps
+(worst hold +10.0 ps); setup stayed at +32.8 ps on the old parasitics in
+both. Commit e2e42f7 sets the margin to 10 ps (``HOLD_MARGIN``) in this
+grade and 3 ps in the 1.25 GHz grade.
 
 The placement differs from Route 10's because it is timing-driven and
 the crossing bounds are now derived from the periods (design review R9):

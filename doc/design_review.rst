@@ -218,5 +218,7 @@ grades.
        passes with the default draw, ``routing`` fails on one marker.
        Route 11 (commit e419728, 1.125 GHz): ``routing`` fails on two
        markers at the same spot, a wire that the slew or ECO stage drew
-       next to the kept trunk. No run of commit 3fcc1c8 has reached
-       sign-off
+       next to the kept trunk. Route 12 (commit e2e42f7, 1.125 GHz):
+       ``routing`` passes, and ``drc`` passes with the default draw and
+       draws 2 and 3. Closed in that grade; the 1.25 GHz grade has no run
+       of that commit

@@ -13,9 +13,12 @@ into the build folder; ``make signoff`` builds them all.
 
 The views of release 1.0 carry a known DRC defect: the clock trunk is drawn
 64 nm wide on M6 and M7, which the kit's rules M6.W.3 and M7.W.3 forbid
-(README, Open items). The flow now draws it 96 nm wide with 72 nm spacing,
-but no run with that rule has reached sign-off. The 1.25 GHz grade,
-``shunde_erm_1250`` (``make GRADE=1250``), has no released views yet.
+(README, Open items). The flow now draws it 96 nm wide with 72 nm spacing.
+Route 12, the ``make signoff`` of commit e2e42f7 for the 1.125 GHz grade,
+passed sign-off with that rule, DRC draws 2 and 3 included; its views are
+those that release 1.1 is to carry for that grade once the 1.25 GHz grade
+passes from the same commit. The 1.25 GHz grade, ``shunde_erm_1250``
+(``make GRADE=1250``), has no views that passed sign-off yet.
 
 =================== ================================ ==============================================
 view                file in the build folder         contents
@@ -78,7 +81,8 @@ over the core and the macros, and the M1 and M2 rails.
 Static IR drop is measured by the ``signoff`` command's ``ir`` check at TT
 on the power of the bench's workload, with 1.5 mW for each of the ten
 register-file macros, against 3% of the supply on each rail. Route 10, the
-release run, gives 1.79% on VDD and 1.84% on VSS, with 102.0 mW in all. It rests on
+release 1.0 run, and Route 12 both give 1.79% on VDD and 1.84% on VSS, with
+102.0 and 102.1 mW in all (1.36 mW of leakage in Route 12). It rests on
 the register files' typical-only view and on the 1.5 mW given to each
 macro, so it is an estimate. The block's drop adds to the NPU grid's own drop
 above M7.
@@ -92,15 +96,16 @@ are measured by the project's own clock check at SS and at FF on the
 routed database with its extraction. The NPU clock spine must balance the
 sixteen cores to that insertion delay, which differs between SS and FF.
 
-====== ================ =========
-corner insertion delay  skew
-====== ================ =========
-SS     290.8 ps         49.6 ps
-FF     185.2 ps         32.7 ps
-====== ================ =========
+====== ================ ========= ================ =========
+corner insertion delay  skew      insertion delay  skew
+       Route 10         Route 10  Route 12         Route 12
+====== ================ ========= ================ =========
+SS     290.8 ps         49.6 ps   296.5 ps         60.6 ps
+FF     185.2 ps         32.7 ps   199.2 ps         50.0 ps
+====== ================ ========= ================ =========
 
-These figures come from Route 10, the release run, and meet
-the 350 ps and 80 ps targets. Insertion delay counts from the
+Route 10 is the release 1.0 run and Route 12 the 1.125 GHz grade's run of
+commit e2e42f7. Both meet the 350 ps and 80 ps targets. Insertion delay counts from the
 ``core_clk`` pin, without the driving cell ahead of it.
 ``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
 through the bridge's synchronizers. Both clocks run at 5 ns in scan shift.

@@ -93,8 +93,9 @@ export ECO_HOLD_MARGIN = 0
 #   on spk_ready took setup from +25.5 to +5.8 ps in Grade 02. Our FF
 #   extraction read the worst hold endpoint of Route 11 1.5 ps above the
 #   command's (+1.6 against +0.1 ps) and that of Grade 03 0.7 ps below it
-#   (+4.1 against +4.8 ps); 3 ps is twice the larger gap. On Grade 03's ECO
-#   database no endpoint lay under it.
+#   (+4.1 against +4.8 ps); 3 ps is twice the larger gap. On our FF
+#   extraction of Grade 03 no endpoint lay under it before the ECO stage
+#   (worst +3.6 ps) or after it (+4.1 ps).
 SLEW_HOLD_MARGIN_1125 = $(HOLD_MARGIN)
 SLEW_HOLD_MARGIN_1250 = 3
 export SLEW_HOLD_MARGIN = $(SLEW_HOLD_MARGIN_$(GRADE))

@@ -51,4 +51,5 @@ grade_01        global route      -46.5     -1,631     +10.0     0          --  
 grade_02        sign-off          +4.3      0          +8.8      0          4      8,006      from Grade 01's tree, by hand: SIGNOFF FAIL on M6.W.3 (trunk rule); +25.5 before ECO
 grade_03        sign-off          +26.7     0          +4.8      0          0      8,003      make signoff GRADE=1250, clean clone of 5f77b09: SIGNOFF FAIL, 1 routing marker
 route_11        sign-off          +32.8     0          +0.1      0          0      7,987      1.125 GHz at e419728 (Grade 03's clone): SIGNOFF FAIL, 2 routing markers at the trunk
+route_12        sign-off          +32.8     0          +8.9      0          0      7,994      1.125 GHz, clean clone of e2e42f7, 12 threads: SIGNOFF PASS, all own checks
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -116,3 +116,14 @@ now runs with the derived crossing bounds of commit 0a1b969 (+50.6 ps
 against +49.2 ps at its end). Its ``make signoff`` was started after the
 1.25 GHz grade's slew stage and stopped during the detailed route, when
 the routing marker above showed that the trunk rule had to change again.
+
+Detailed route at commit e2e42f7
+--------------------------------
+
+After Route 12, this clone was moved to commit 9eb91ac, whose stage inputs
+are those of e2e42f7, and ``make droute GRADE=1250`` ran alone on twelve
+threads. Make kept every stage up to global route, whose inputs had not
+changed since 5f77b09, and ran the detailed route with the trunk rule at
+72 nm: 0 violations after 9 passes (25,011, 4,981, 3,959, 365, 68, 3, 1,
+1, 0), 2,937 s. The ECO stage and the stages after it were not run; the
+grade's ``make signoff`` of e2e42f7 is to run in a clean clone.

@@ -33,12 +33,21 @@ shift, slow         ``9_final_shift_SS.lib``         scan shift mode at SS
 shift, fast         ``9_final_shift_FF.lib``         scan shift mode at FF
 parasitics          ``9_final_SS.spef``,             from the routed database
                     ``9_final_FF.spef``
-constraints         ``constraints/func.sdc``,        by mode, times in ps, capacitance in fF
-                    ``constraints/shift.sdc``
+constraints         ``9_final_func.sdc``,            flat SDC by mode, times in ps, capacitance
+                    ``9_final_shift.sdc``            in fF, written from the project's constraints
 weight-file report  ``reports/weight_region.rpt``    placed box of the weight file's cells, the
                                                      lanes beside it, database and commit
 pin tables          ``reports/pin_order.rst``        each edge's pins with layer and offset
 =================== ================================ ==============================================
+
+The flat SDC files are written by OpenSTA from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` as read on the final database with the grade's
+limits. The port budgets in them refer to the clock pin of one register
+near the mean clock arrival (``-reference_pin``), chosen at SS on the SS
+parasitics, and the grade's derived crossing bounds appear as plain
+``set_max_delay`` values. Read back on the 1.125 GHz grade's scan
+database of the commit that added them, they gave the same endpoint
+report and setup checks as the project's constraints read there.
 
 The netlists keep the RTL's vector ports. The GDS holds the decap and
 filler cells that close every free site of the rows; the kit has no metal

@@ -46,9 +46,19 @@ $(MODEL_CORNERS:%=$(OUT)/9_model_shift_%.sha): $(OUT)/9_model_shift_%.sha: FORCE
 $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib): $(OUT)/9_final_shift_%.lib: $(OUT)/9_model_shift_%.sha
 	$(call run,9_model_shift_$*,VIEW=$* MODE=shift $(OPENROAD) flow/views.tcl)
 
+# Flat constraints, 9_final_func.sdc and 9_final_shift.sdc
+SDC_MODES := func shift
+
+$(SDC_MODES:%=$(OUT)/9_sdc_%.sha): $(OUT)/9_sdc_%.sha: FORCE | $(OUT)/9_final_SS.spef $(LIB_CACHE)/unpacked
+	$(call stamp,$(OUT)/9_final.odb $(OUT)/9_final_SS.spef flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),$(COMMON_VARS))
+
+$(SDC_MODES:%=$(OUT)/9_final_%.sdc): $(OUT)/9_final_%.sdc: $(OUT)/9_sdc_%.sha
+	$(call run,9_sdc_$*,VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl)
+
 .PHONY: views
 views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v \
-  $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib) $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib)
+  $(MODEL_CORNERS:%=$(OUT)/9_final_%.lib) $(MODEL_CORNERS:%=$(OUT)/9_final_shift_%.lib) \
+  $(SDC_MODES:%=$(OUT)/9_final_%.sdc)
 
 # REPAIR BUFFER REPORT
 # Not part of make signoff: repair buffers by step and by source net.

@@ -23,6 +23,21 @@ if {$view eq "abstract"} {
   exit
 }
 
+# CONSTRAINTS
+# One flat SDC per mode for the integration. The port budgets refer to a
+# register near the mean clock arrival, which is found here on the slow
+# corner's parasitics, and the procs of the constraints are resolved to
+# plain SDC commands.
+if {$view eq "sdc"} {
+  set mode $::env(MODE)
+  read_timing_libraries SS
+  read_spef [expr {[info exists ::env(FINAL_SPEF_SS)] ? $::env(FINAL_SPEF_SS) : "$results/9_final_SS.spef"}]
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+  write_sdc -no_timestamp $results/9_final_$mode.sdc
+  exit
+}
+
 # TIMING MODEL
 # Each corner and mode is modelled in a session of its own, because with
 # several corners loaded the fast model gets the slow clock-to-output. The

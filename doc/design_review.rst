@@ -168,11 +168,11 @@ grades.
        stays as released.
      - class timing at 800 ps at global route (Grade 01) and on the routed
        database (Grade 02); both grades signed off
-     - Grade 02: +35.0 ps after detailed route, and none among the five
-       worst ``core_clk`` paths of the command's setup report (all from
-       ``spk_ready``). Grade 03 (``make signoff GRADE=1250``): setup
-       +26.7 ps at SS, the worst path in the butterfly's last stage; open
-       until both grades are signed off
+     - Grade 02: +35.0 ps after detailed route. Grade 04 (release 1.1,
+       ``make signoff GRADE=1250``): the class has +33.9 ps on the routed
+       database (``make path-classes``), setup +26.7 ps at SS with the
+       worst path in the butterfly's last stage; both grades signed off
+       (Grade 04, Route 13). Closed
    * - R9
      - The reset pins were bounded by one period of ``core_clk``. At 800 ps
        the path from ``core_rst_n`` to ``evt_ready``, with the output
@@ -186,15 +186,15 @@ grades.
        1,698 ps (1.125 GHz) and 1,520 ps (1.25 GHz) into ``core_clk``,
        3,920 ps into ``fab_clk`` and 9,920 ps in shift mode.
      - ``crossings``, ``constrained`` and ``slack`` of both grades
-     - pass in Grade 02 and Grade 03 (1.25 GHz, not signed off); the
-       1.125 GHz grade has not reached sign-off with the new bounds
+     - pass in Route 13 (1.125 GHz) and Grade 04 (1.25 GHz), both
+       SIGNOFF PASS with the derived bounds. Closed
    * - R10
      - The grade's limits counted 1.5 mW for each SRAM, the figure at
        1.125 GHz, so the IR check would not test the grade's power.
      - low
      - The grade's limits count 1.67 mW for each SRAM.
      - ``ir`` of ``shunde_erm_1250``
-     - passes in Grade 02 and Grade 03: 1.98% VDD, 2.03% VSS
+     - passes in Grades 02, 03 and 04: 1.98% VDD, 2.03% VSS. Closed
    * - R11
      - Found after release 1.0, in the layout rather than the plan. The
        clock trunk's rule drew 64 nm wires on M6 and M7, an even multiple
@@ -220,5 +220,6 @@ grades.
        markers at the same spot, a wire that the slew or ECO stage drew
        next to the kept trunk. Route 12 (commit e2e42f7, 1.125 GHz):
        ``routing`` passes, and ``drc`` passes with the default draw and
-       draws 2 and 3. Closed in that grade; the 1.25 GHz grade has no run
-       of that commit
+       draws 2 and 3. Route 13 and Grade 04 (release 1.1, commit ab238fe,
+       both grades): ``routing`` passes, and ``drc`` passes with the
+       default draw and draws 2 and 3. Closed

@@ -11,14 +11,18 @@ Views
 ``make views`` and ``make gds`` build every view from the routed database
 into the build folder; ``make signoff`` builds them all.
 
+Release 1.1 (commit ab238fe) has two speed grades of the same layout
+plan, each with its own views in its build folder: ``build/shunde_erm``
+for 1.125 GHz (889 ps, Route 13) and ``build/shunde_erm_1250`` for
+1.25 GHz (800 ps, Grade 04, ``make GRADE=1250``). Both came from one clean
+checkout of that commit and passed sign-off. The two grades have the same
+outline, pins, macros and grid, but each was placed and routed for its own
+period, so their netlists and layouts differ and the views of one grade
+never serve the other.
+
 The views of release 1.0 carry a known DRC defect: the clock trunk is drawn
 64 nm wide on M6 and M7, which the kit's rules M6.W.3 and M7.W.3 forbid
-(README, Open items). The flow now draws it 96 nm wide with 72 nm spacing.
-Route 12, the ``make signoff`` of commit e2e42f7 for the 1.125 GHz grade,
-passed sign-off with that rule, DRC draws 2 and 3 included; its views are
-those that release 1.1 is to carry for that grade once the 1.25 GHz grade
-passes from the same commit. The 1.25 GHz grade, ``shunde_erm_1250``
-(``make GRADE=1250``), has no views that passed sign-off yet.
+(README, Open items). Release 1.1 draws it 96 nm wide with 72 nm spacing.
 
 =================== ================================ ==============================================
 view                file in the build folder         contents
@@ -45,9 +49,9 @@ The flat SDC files are written by OpenSTA from ``constraints/func.sdc`` and
 limits. The port budgets in them refer to the clock pin of one register
 near the mean clock arrival (``-reference_pin``), chosen at SS on the SS
 parasitics, and the grade's derived crossing bounds appear as plain
-``set_max_delay`` values. Read back on the 1.125 GHz grade's scan
-database of the commit that added them, they gave the same endpoint
-report and setup checks as the project's constraints read there.
+``set_max_delay`` values. Read alone on each grade's final database with
+its SS extraction, they give the same worst setup and hold slack in both
+modes as the project's constraints (Route 13 record, Flat SDC).
 
 The netlists keep the RTL's vector ports. The GDS holds the decap and
 filler cells that close every free site of the rows; the kit has no metal
@@ -64,6 +68,31 @@ their functional periods; the shift models hold ``scan_mode`` at 1, leave
 budgets. The register-file
 macros have only a typical Liberty view, and every figure that rests on it
 is an estimate.
+
+Speed grades
+------------
+
+The sign-off figures of the two grades of release 1.1, from the
+``signoff`` command on its own extraction with 5% OCV:
+
+=========================== ==================== ====================
+figure                      1.125 GHz, Route 13  1.25 GHz, Grade 04
+=========================== ==================== ====================
+``core_clk`` period         889 ps               800 ps
+setup, func, SS             +32.8 ps             +26.7 ps
+hold, func, SS / TT / FF    +28.4 / +16.7 /      +18.8 / +12.0 /
+                            +8.9 ps              +4.8 ps
+shift, setup / hold, SS     +446.4 / +28.4 ps    +352.4 / +18.8 ps
+worst pin slew              285.3 ps at SS       290.4 ps at SS
+SLVT cells                  88 (0.17%)           220 (0.43%)
+placed cells                51,374               51,466
+events per second           138.9 M              154.6 M
+=========================== ==================== ====================
+
+The event rate is the bench's sustained workload at six channels (8.098
+and 8.087 cycles per event) at the grade's clock. Both grades have the
+same port budgets in absolute time (490, 400 and 800 ps), so the NPU's
+side of each interface is the same for both.
 
 Outline and pins
 ----------------
@@ -88,12 +117,23 @@ straps. Below them the block's grid has M6 straps at 5.4 um, M5 straps
 over the core and the macros, and the M1 and M2 rails.
 
 Static IR drop is measured by the ``signoff`` command's ``ir`` check at TT
-on the power of the bench's workload, with 1.5 mW for each of the ten
-register-file macros, against 3% of the supply on each rail. Route 10, the
-release 1.0 run, and Route 12 both give 1.79% on VDD and 1.84% on VSS, with
-102.0 and 102.1 mW in all (1.36 mW of leakage in Route 12). It rests on
-the register files' typical-only view and on the 1.5 mW given to each
-macro, so it is an estimate. The block's drop adds to the NPU grid's own drop
+on the power of the bench's workload, against 3% of the supply on each
+rail, with 1.5 mW for each of the ten register-file macros at 1.125 GHz
+and 1.67 mW at 1.25 GHz.
+
+========================== ==================== ====================
+figure, workload at TT     1.125 GHz, Route 13  1.25 GHz, Grade 04
+========================== ==================== ====================
+power                      102.07 mW            113.07 mW
+leakage                    1.36 mW              1.36 mW
+clock network              13.43 mW             14.96 mW
+register-file macros       65.11 mW             72.04 mW
+IR drop, VDD / VSS         1.79 / 1.84%         1.98 / 2.03%
+========================== ==================== ====================
+
+Release 1.0 (Route 10) gave 102.01 mW and the same IR drop as Route 13.
+These figures rest on the register files' typical-only view and on the
+power given to each macro, so they are estimates. The block's drop adds to the NPU grid's own drop
 above M7.
 
 Clocks
@@ -105,17 +145,18 @@ are measured by the project's own clock check at SS and at FF on the
 routed database with its extraction. The NPU clock spine must balance the
 sixteen cores to that insertion delay, which differs between SS and FF.
 
-====== ================ ========= ================ =========
-corner insertion delay  skew      insertion delay  skew
-       Route 10         Route 10  Route 12         Route 12
-====== ================ ========= ================ =========
-SS     290.8 ps         49.6 ps   296.5 ps         60.6 ps
-FF     185.2 ps         32.7 ps   199.2 ps         50.0 ps
-====== ================ ========= ================ =========
+====== ===================== ==================== ====================
+corner release 1.0, Route 10  1.125 GHz, Route 13  1.25 GHz, Grade 04
+====== ===================== ==================== ====================
+SS     290.8 / 49.6 ps       296.5 / 60.6 ps      291.0 / 48.5 ps
+FF     185.2 / 32.7 ps       199.2 / 50.0 ps      193.2 / 41.2 ps
+====== ===================== ==================== ====================
 
-Route 10 is the release 1.0 run and Route 12 the 1.125 GHz grade's run of
-commit e2e42f7. Both meet the 350 ps and 80 ps targets. Insertion delay counts from the
-``core_clk`` pin, without the driving cell ahead of it.
+Each cell gives insertion delay and skew. Every figure meets the 350 ps and
+80 ps targets. Insertion delay counts from the ``core_clk`` pin, without
+the driving cell ahead of it. The two grades of release 1.1 differ in
+their trees, since each was built and repaired for its own period.
+
 ``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
 through the bridge's synchronizers. Both clocks run at 5 ns in scan shift.
 
@@ -149,7 +190,8 @@ There are eight ``core_clk`` chains (``scan_in[0]`` to ``scan_in[7]``) and
 one ``fab_clk`` chain (``scan_in[8]``). The scan flops have only an inverted
 output, so a chain inverts once for each flop. The core chains hold 1,317
 flops each and return ``scan_in[i]`` inverted, and the ``fab_clk`` chain
-holds 116 and returns it as it was (scan shift simulation of Route 10).
+holds 116 and returns it as it was (scan shift simulations of Route 10,
+Route 13 and Grade 04).
 ``scan_mode`` = 1 holds the clock gates open, and ``scan_en`` = 1 selects the
 shift path. Shift runs at 200 MHz on both clocks. The scan shift
 simulation traces the chains in the final netlist and reports their

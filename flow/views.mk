@@ -65,3 +65,15 @@ views: $(OUT)/9_final.lef $(OUT)/9_final.v $(OUT)/9_final_lvs.v \
 .PHONY: buffer-report
 buffer-report: $(OUT)/9_final.odb
 	$(call run,buffer_report,$(OPENROAD) flow/buffer_report.tcl)
+
+# PATH CLASS REPORT
+# Not part of make signoff: worst setup slack at SS of each path class on
+# one stage's database, with that stage's extraction, or with placement
+# parasitics when CLASS_SPEF is empty.
+CLASS_STAGE ?= 9_final
+CLASS_SPEF ?= 9_final_SS.spef
+
+.PHONY: path-classes
+path-classes: | $(LIB_CACHE)/unpacked
+	$(call run,path_classes_$(CLASS_STAGE),CLASS_ODB=$(OUT)/$(CLASS_STAGE).odb $(if $(CLASS_SPEF),CLASS_SPEF=$(OUT)/$(CLASS_SPEF)) $(OPENROAD) flow/path_classes.tcl)
+	@grep '^CLASS' $(LOGS)/path_classes_$(CLASS_STAGE).log

@@ -52,4 +52,6 @@ grade_02        sign-off          +4.3      0          +8.8      0          4   
 grade_03        sign-off          +26.7     0          +4.8      0          0      8,003      make signoff GRADE=1250, clean clone of 5f77b09: SIGNOFF FAIL, 1 routing marker
 route_11        sign-off          +32.8     0          +0.1      0          0      7,987      1.125 GHz at e419728 (Grade 03's clone): SIGNOFF FAIL, 2 routing markers at the trunk
 route_12        sign-off          +32.8     0          +8.9      0          0      7,994      1.125 GHz, clean clone of e2e42f7, 12 threads: SIGNOFF PASS, all own checks
+grade_04        sign-off          +26.7     0          +4.8      0          0      8,003      release 1.1, 1.25 GHz, clean clone of ab238fe, 12 threads: SIGNOFF PASS, all own checks
+route_13        sign-off          +32.8     0          +8.9      0          0      7,994      release 1.1, 1.125 GHz, same clone as Grade 04, 12 threads: SIGNOFF PASS, Route 12's figures
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

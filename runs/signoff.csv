@@ -23,11 +23,11 @@ shunde_erm_1250,cycles_per_event_8ch,10.7827
 shunde_erm_1250,die_area_um2,18923.7
 shunde_erm_1250,excepted_endpoints,840
 shunde_erm_1250,exceptions,15
-shunde_erm_1250,hold_slack_ns,0.004784
+shunde_erm_1250,hold_slack_ns,0.004775
 shunde_erm_1250,max_delays_ns,15.36
 shunde_erm_1250,period_ns,0.8
 shunde_erm_1250,power_mw,113.067
-shunde_erm_1250,setup_slack_ns,0.026733
+shunde_erm_1250,setup_slack_ns,0.026726
 shunde_erm_1250,synth_cells,47676
 shunde_erm_1250,timed_endpoints,55090
-shunde_erm_1250,wire_length_um,356140
+shunde_erm_1250,wire_length_um,356148

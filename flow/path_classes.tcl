@@ -42,5 +42,5 @@ worst "accumulate loop, L2 to L3" -from [regs u_lane*.l2_*] -to [regs u_lane*.l3
 worst "spike egress port" -from [get_ports spk_ready]
 worst "spike egress outputs" -to [get_ports {spk_valid spk_data*}]
 worst "event and spike counters" -to [regs u_regs.*count*]
-worst "weight file registered read" -from [regs u_wfile*]
+worst "weight file output to the lanes" -from [regs u_wfile*]
 worst "all register paths" -from [all_registers] -to [all_registers]

@@ -129,7 +129,7 @@ accumulate loop, L2 to L3            +27.6 ps     +29.0 ps        +28.8 ps
 spike egress port (``spk_ready``)    +49.5 ps     +41.1 ps        +40.2 ps
 spike egress outputs                 +190.2 ps    +189.8 ps       +190.0 ps
 event and spike counters             +31.9 ps     +39.0 ps        +39.2 ps
-weight file registered read          +146.9 ps    +131.5 ps       +132.6 ps
+weight file output to the lanes      +146.9 ps    +131.5 ps       +132.6 ps
 ==================================== ============ =============== ===========
 
 The final column agrees with the command's +26.7 ps. The lane class of
@@ -137,8 +137,10 @@ design review R8 is +7.8 ps on placement parasitics at global route, to
 lane 5's ``queue_count[3]``, and +33.9 ps on the extracted wires after
 the detailed route, so the placement estimate is the pessimistic one for
 this class here. Its endpoint on the routed database is lane 7's
-``queue_count[3]``. Grade 01's table was read with class filters that
-were not kept, so its figures are not compared with these.
+``queue_count[3]``. Grade 01's table, and the specification's at 800 ps
+on Route 10, were read with class filters that were not kept, so their
+figures are not compared with these. Their weight-file class is the
+butterfly into the weight-file taps here.
 
 DRC window draws
 ----------------

@@ -108,3 +108,30 @@ grade, mode       flat SDC, setup/hold  constraints, setup/hold
 The functional figures equal the command's. The command's shift figures
 (+446.4 / +28.4 ps in this grade) differ from those of this session for
 both forms of the constraints alike; the cause was not read.
+
+Path classes
+------------
+
+``make path-classes`` (the commit after ab238fe) on this run's databases
+after the run, at SS with the flow's constraints at 889 ps, as in Grade
+04: the global-route database with placement parasitics, the
+detailed-route database with the extraction that the ECO stage reads, and
+the final database with its SS extraction.
+
+==================================== ============ =============== ===========
+class                                global route detailed route  final
+==================================== ============ =============== ===========
+lanes through the merge unit (R8)    +52.5 ps     +58.5 ps        +49.9 ps
+butterfly stages                     +37.4 ps     +40.5 ps        +40.6 ps
+butterfly into the weight-file taps  +65.7 ps     +54.9 ps        +54.8 ps
+remapper and ingress                 +54.4 ps     +66.6 ps        +66.6 ps
+accumulate loop, L2 to L3            +31.2 ps     +33.3 ps        +32.8 ps
+spike egress port (``spk_ready``)    +49.5 ps     +47.5 ps        +47.0 ps
+spike egress outputs                 +299.5 ps    +291.9 ps       +292.6 ps
+event and spike counters             +43.4 ps     +40.5 ps        +41.0 ps
+weight file output to the lanes      +227.8 ps    +199.8 ps       +199.8 ps
+==================================== ============ =============== ===========
+
+The accumulate loop sets the grade's setup figure (+32.8 ps, as the
+command reads). The lane class loses 8.6 ps between the detailed route
+and the final database, in the ECO and slew stages' repairs and reroutes.

@@ -12,8 +12,9 @@ simulations passed.
 
 Commit ab238fe differs from Route 12's e2e42f7 only in the views: it adds
 a flat SDC for each mode. Every layout stage had Route 12's inputs on the
-same thread count. For its first 37 minutes the run was bound to twelve
-cores while Grade 04's final stages and sign-off ran on the other three.
+same thread count. The run was bound to twelve of the fifteen cores
+throughout, and for its first 37 minutes Grade 04's final stages and
+sign-off ran on the other three.
 
 .. image:: route_13.png
    :width: 480

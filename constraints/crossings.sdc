@@ -4,9 +4,11 @@
 # of the capturing clock after it was launched. The bound is two periods
 # less the 80 ps skew that the clock tree may leave between a synchronizer
 # and the register that loads, since the bound ignores clock latency. The
-# same holds for each reset pin. Its synchronized reset acts two edges after
-# the pin falls, and until then evt_ready is gated by the pin itself, within
-# its port budget (that budget is the output delay below the bound).
+# same bound holds from each reset pin to its synchronizer, whose reset acts
+# two edges after the pin falls. A reset pin's paths to the ports that it
+# gates (evt_ready and spk_valid, ahb_hreadyout and ahb_hresp) take no bound
+# here. They are timed within one cycle, from the input delay at the pin to
+# the port's output delay, so each meets its port budget.
 set core_bound [expr {2 * $core_period - 80}]
 set fab_bound [expr {2 * $fab_period - 80}]
 
@@ -31,11 +33,11 @@ set_max_delay $fab_bound -ignore_clock_latency -from [get_cells {u_bridge.rdata*
 set_false_path -hold -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -to [get_clocks fab_clk]
 
 # RESETS
-# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
-set_max_delay $core_bound -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n is asynchronous at the pin, sampled by its reset synchronizer and ANDed into evt_ready
+# core_rst_n is asynchronous at the pin and sampled by its reset synchronizer
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync.first_stage$*}]
+# core_rst_n is asynchronous at the pin. Its synchronizer resolves an edge that meets the clock, and at evt_ready and spk_valid a fall that meets the clock is seen one cycle later.
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
-set_max_delay $fab_bound -ignore_clock_latency -from [get_ports fab_rst_n]
-# fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
+set_max_delay $fab_bound -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_cells {u_fab_reset_sync.first_stage$*}]
+# fab_rst_n is asynchronous at the pin. Its synchronizer resolves an edge that meets the clock, and at ahb_hreadyout and ahb_hresp a fall that meets the clock is seen one cycle later.
 set_false_path -hold -from [get_ports fab_rst_n]

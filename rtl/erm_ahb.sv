@@ -2,6 +2,7 @@
 module erm_ahb (
   input  logic        fab_clk,
   input  logic        fab_rst,
+  input  logic        fab_rst_n,    // pin, gates the response
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -71,7 +72,10 @@ module erm_ahb (
                 | ~mapped
                 | ~core_ready;
 
-  assign accept = ahb_hsel & ahb_hready & ahb_htrans[1] & ready_q;
+  // Every address phase on the bus is sampled outside a core access. A high
+  // ahb_hready in the first post-reset ERROR cycle shows that no data phase of
+  // this slave is open, so that cycle answers nothing.
+  assign accept = ahb_hsel & ahb_hready & ahb_htrans[1] & ~active;
 
   // DATA PHASE
 
@@ -103,7 +107,7 @@ module erm_ahb (
         ready_q <= ~fail;
         resp_q <= fail;
       end
-    end else if (!ready_q) begin
+    end else if (!ready_q && !ahb_hready) begin
       ready_q <= 1'b1;
     end else if (accept) begin
       ready_q <= 1'b0;
@@ -111,6 +115,7 @@ module erm_ahb (
       active <= ~reject;
       capture <= ~reject;
     end else begin
+      ready_q <= 1'b1;
       resp_q <= 1'b0;
     end
   end
@@ -141,10 +146,11 @@ module erm_ahb (
   assign write = write_q;
   assign wdata = wdata_q;
 
-  // Force wait states in the reset cycles. The registers only take their reset
-  // value one cycle after fab_rst rises.
-  assign ahb_hreadyout = ready_q & ~fab_rst;
-  assign ahb_hresp = resp_q & ~fab_rst;
+  // Force wait states in the reset cycles. The pin term covers the edges before
+  // fab_rst rises, and fab_rst the cycle before the registers take their reset
+  // value.
+  assign ahb_hreadyout = ready_q & ~fab_rst & fab_rst_n;
+  assign ahb_hresp = resp_q & ~fab_rst & fab_rst_n;
   assign ahb_hrdata = rdata_q;
 
 endmodule

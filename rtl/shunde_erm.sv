@@ -81,6 +81,7 @@ module shunde_erm
   logic                           butterfly_busy;
   logic [LANES-1:0]               lane_busy;
   logic                           merge_busy;
+  logic                           merge_spk_valid;
 
   // datapath
   logic                           ingress_ready;
@@ -118,6 +119,7 @@ module shunde_erm
   erm_ahb u_ahb (
     .fab_clk       (fab_clk),
     .fab_rst       (fab_rst),
+    .fab_rst_n     (fab_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -289,12 +291,16 @@ module shunde_erm
     .lane_valid  (spike_valid),
     .lane_spike  (spike),
     .lane_pop    (spike_pop),
-    .spk_valid   (spk_valid),
+    .spk_valid   (merge_spk_valid),
     .spk_ready   (spk_ready),
     .spk_data    (spk_data),
     .count_spike (count_spike),
     .busy        (merge_busy)
   );
+
+  // Gated as evt_ready is. The merge unit may count a spike that the port
+  // withholds here, which the synchronized reset then clears.
+  assign spk_valid = merge_spk_valid & core_rst_n;
 
   // SCAN
   assign scan_out = '0;

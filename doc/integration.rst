@@ -167,17 +167,20 @@ Resets
 pins; each passes a two-flop synchronizer in its own domain, and the flops
 of that domain reset synchronously. Each must stay low for at least three
 cycles of its own clock: 2.67 ns for ``core_rst_n`` and 6 ns for
-``fab_rst_n``. Nothing else needs a longer reset.
+``fab_rst_n``. Nothing else needs a longer reset. At power-up both clocks
+run and both resets are low before either reset is released.
 
 * ``core_rst_n`` alone clears the core's pipelines, queue pointers,
   counters, the tile origin and ``CTRL`` (``ENABLE`` becomes 0). When it
   ends, the bank sweep clears all eight banks in 128 cycles, and
   ``evt_ready`` stays low from the first cycle of the reset until the
-  sweep has ended. A spike offered on ``spk_valid`` is withdrawn. The
+  sweep has ended. ``spk_valid`` is low in every cycle in which
+  ``core_rst_n`` is low, and a spike held back in those cycles is lost. The
   fabric side, the weight file and the thresholds keep their state.
 * ``fab_rst_n`` alone clears the AHB slave and the bridge's request;
-  ``ahb_hreadyout`` is low while the synchronized reset is asserted, and
-  the two cycles after it give an ERROR response. The core side is not
+  ``ahb_hreadyout`` and ``ahb_hresp`` are low while ``fab_rst_n`` is low
+  or the synchronized reset is asserted, and a data phase that the reset
+  caught then ends with a two-cycle ERROR response. The core side is not
   reset.
 
 The Clocks and resets section of the Shunde-ERM specification gives the

@@ -48,16 +48,16 @@ Both streams transfer a word at each rising ``core_clk`` edge at which valid
 and ready are both high. A sender keeps valid high and the word unchanged
 until the transfer. ``evt_ready`` may be high before ``evt_valid`` and may
 fall without a transfer. The block keeps ``spk_valid`` high and ``spk_data``
-unchanged until the transfer, except when a core reset takes effect (see
+unchanged until the transfer, except while ``core_rst_n`` is low (see
 Resets). The event and spike formats are given in the specification.
 
 AHB-Lite
 ~~~~~~~~
 
-The slave samples an address phase at a rising ``fab_clk`` edge with
-``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY
-transfers get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are
-ignored, so bursts are served beat by beat.
+The slave samples an address phase at every rising ``fab_clk`` edge with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high, outside its own
+core access. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst``
+and ``ahb_hprot`` are ignored, so bursts are served beat by beat.
 
 ================================================ =========================================
 transfer                                         response
@@ -85,7 +85,7 @@ address  name             access reset       fields
 ======== ================ ====== =========== =====================================================
 0x000    ID               RO     --          ``0x45524D00 + CHANNELS``
 0x004    CTRL             RW     0           [0] ENABLE
-0x008    STATUS           RO     --          [0] BUSY, [1] QUEUED (event queue not empty)
+0x008    STATUS           RO     --          [0] BUSY, [1] QUEUED (an accepted event not yet taken by the remapper, input and prefetch registers included)
 0x00C    ORIGIN           RWC    0           [11:0] ox, [27:16] oy
 0x010    EVENT_COUNT      RO     0           events accepted at the west port
 0x014    DROP_COUNT       RO     0           events with no target in the tile
@@ -126,14 +126,22 @@ Resets
 reset           effect
 ============== ========================================================================================================
 core_rst_n      core pipelines, queues, counters, CTRL and ORIGIN cleared; then a 128-cycle sweep zeroes every membrane.
-                ``evt_ready`` is low while ``core_rst_n`` is low and until the sweep has ended. ``spk_valid`` falls within
-                three ``core_clk`` cycles after ``core_rst_n`` falls, without a transfer. Weights and thresholds keep their values.
+                ``evt_ready`` is low while ``core_rst_n`` is low and until the sweep has ended. ``spk_valid`` is low in
+                every cycle in which ``core_rst_n`` is low, and a spike held back in those cycles is lost. Weights and
+                thresholds keep their values.
                 The AHB side answers ERROR to core-register accesses until it sees the core ready again.
-fab_rst_n       AHB slave and bridge request cleared. ``ahb_hreadyout`` is low from at most three ``fab_clk`` cycles
-                after ``fab_rst_n`` falls until two or three cycles after it rises, followed by a two-cycle ERROR response. The core
-                keeps running.
+fab_rst_n       AHB slave and bridge request cleared. ``ahb_hreadyout`` is low, with ``ahb_hresp`` low, in every cycle in
+                which ``fab_rst_n`` is low or the synchronized fabric reset is asserted. The synchronized reset acts from the
+                second ``fab_clk`` edge after ``fab_rst_n`` falls and ends at the second edge after it rises (one edge later
+                after a metastable first sample). The next cycle, which ends at the third edge after the rise (the fourth
+                after a metastable first sample), is the first cycle of an ERROR response, with (``ahb_hreadyout``,
+                ``ahb_hresp``) = (0,1). If ``ahb_hready`` is low in that cycle, a data phase of this slave was open when the
+                reset came, and (1,1) follows and ends it with ERROR. If ``ahb_hready`` is high, no data phase of this slave
+                was open, the cycle answers nothing, and an address phase sampled at its end is served as any other. The
+                core keeps running.
 ============== ========================================================================================================
 
 Each reset must be low for at least three cycles of its own clock: 2.67 ns
 for ``core_rst_n`` and 6 ns for ``fab_rst_n``. The resets may be applied in
-any order and overlap.
+any order and overlap. At power-up both clocks run and both resets are low
+before either reset is released.

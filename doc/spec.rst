@@ -126,8 +126,8 @@ core reset is applied. An accepted event is held in an input register and
 written into the event queue, a 128 x 64 two-port SRAM used as a circular
 buffer. The remapper reads the queue through a prefetch register, so that a
 new event is ready in the cycle after the last tap of the previous one when
-that event has two or more taps. After an event with a single tap the next
-one usually starts a cycle later.
+that event has two or more taps. An event with one tap or none takes one or
+two cycles, about 1.4 on average in a stream of such events.
 The queue holds at least 128 events. The queue never reads an entry in the
 cycle in which it is written.
 
@@ -139,8 +139,8 @@ It computes the nine targets, marks those inside the tile, and walks the
 marked taps column by column, dx outer and dy inner. The tap order is
 therefore k = 0, 3, 6, 1, 4, 7, 2, 5, 8. One tap is offered per cycle, and
 the remapper moves to the next tap once every channel's update of the current
-tap has been accepted by the butterfly. An event with no marked tap takes one
-cycle and increments ``DROP_COUNT``.
+tap has been accepted by the butterfly. An event with no marked tap
+increments ``DROP_COUNT``.
 
 Consecutive taps of one event lie in different rows, except for an event one
 row outside the tile (y = oy-1 or y = oy+16), whose up to three taps lie in
@@ -317,16 +317,34 @@ counters, the origin and ``CTRL`` (``ENABLE`` becomes 0). When it ends, the
 bank sweep writes zero to every word of all eight banks in 128 cycles. The
 core is ready when the sweep has ended. ``evt_ready`` is low in every cycle
 in which ``core_rst_n`` is low, the first included, and until the sweep has
-ended. A spike offered on ``spk_valid`` when the core reset takes effect is
-withdrawn without a transfer. The fabric side is not reset.
+ended. ``spk_valid`` is ANDed with the pin in the same way and is low in every
+cycle in which ``core_rst_n`` is low. A spike that the port withholds in those
+cycles is lost with the rest of the core's state, because the synchronized
+reset clears the merge unit. The fabric side is not reset.
 
 Fabric reset. The fabric reset clears the AHB slave and the bridge's request.
-``ahb_hreadyout`` is low in every cycle in which the synchronized fabric reset
-is asserted. In the two cycles after it ends the slave gives an ERROR
-response (``ahb_hreadyout`` low then high, ``ahb_hresp`` high), so that a
-transfer whose data phase the reset caught ends with ERROR, and only then
-serves transfers. After its reset the fabric side starts no request until it
-sees the core's acknowledge low. The core side is not reset.
+The synchronized fabric reset acts from the second ``fab_clk`` edge after
+``fab_rst_n`` falls and ends at the second edge after it rises (one edge later
+after a metastable first sample). ``ahb_hreadyout`` and ``ahb_hresp`` are
+ANDed with the pin and with the synchronized reset, so ``ahb_hreadyout`` is
+low, with ``ahb_hresp`` low, in every cycle in which ``fab_rst_n`` is low or
+the synchronized fabric reset is asserted. The cycle after the reset ends,
+whose end is the third ``fab_clk`` edge after the rise of ``fab_rst_n`` (the
+fourth after a metastable first sample), is the first cycle of an ERROR
+response, with (``ahb_hreadyout``, ``ahb_hresp``) = (0,1).
+
+* If ``ahb_hready`` is low in that cycle, a data phase of this slave was open
+  when the reset came, and (1,1) follows and ends it with ERROR.
+* If ``ahb_hready`` is high in that cycle, no data phase of this slave was
+  open. The cycle answers nothing, and an address phase sampled at its end is
+  served as any other. A transfer gets a full response of its own (wait
+  states with OKAY, or the two-cycle ERROR while the core is not ready), and
+  IDLE and BUSY get a zero-wait OKAY.
+
+The slave samples every address phase (``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high at a rising edge) outside its own core access. After
+its reset the fabric side starts no request until it sees the core's
+acknowledge low. The core side is not reset.
 
 Minimum lengths. Each reset must stay low for at least three cycles of its
 own clock (2.67 ns for ``core_rst_n``, 6 ns for ``fab_rst_n``), so that its
@@ -620,7 +638,12 @@ port and scan shift keep their clocks.
 
 Crossing bounds are two periods of the capturing clock less the 80 ps skew
 limit, because a bridge field or a reset is used two edges after its
-request, acknowledge or pin reaches the first synchronizer stage.
+request, acknowledge or pin reaches the first synchronizer stage. For a
+reset, the bound covers the pin's path to its synchronizer only. The pin's
+path through its gate to a port (``core_rst_n`` to ``evt_ready`` and
+``spk_valid``, ``fab_rst_n`` to ``ahb_hreadyout`` and ``ahb_hresp``) has
+that port's budget within one cycle, timed from the clock edge at the pin to
+the port's output delay.
 
 ============================ ============ ============
 crossing                     1.125 GHz    1.25 GHz

@@ -61,7 +61,7 @@
       "+test=collide +seed=2",
       "+test=saturate",
       "+test=registers",
-      "+test=core_reset +seed=3",
+      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=fab_reset +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=reset_min +seed=6",

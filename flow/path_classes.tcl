@@ -41,6 +41,7 @@ worst "remapper and ingress" -to $front
 worst "accumulate loop, L2 to L3" -from [regs u_lane*.l2_*] -to [regs u_lane*.l3_*]
 worst "spike egress port" -from [get_ports spk_ready]
 worst "spike egress outputs" -to [get_ports {spk_valid spk_data*}]
+worst "reset pins to the ports they gate" -from [get_ports {core_rst_n fab_rst_n}] -to [get_ports {evt_ready spk_valid ahb_hreadyout ahb_hresp}]
 worst "event and spike counters" -to [regs u_regs.*count*]
 worst "weight file output to the lanes" -from [regs u_wfile*]
 worst "all register paths" -from [all_registers] -to [all_registers]

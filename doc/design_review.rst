@@ -177,14 +177,15 @@ grades.
      - The reset pins were bounded by one period of ``core_clk``. At 800 ps
        the path from ``core_rst_n`` to ``evt_ready``, with the output
        delay of 490 ps counted from the mean clock arrival, would miss by
-       24 to 74 ps, while the distributor needs ``evt_ready`` low only by
-       the edge at which the synchronized reset first acts. The bridge
-       bounds were copied from the period in the same way.
+       24 to 74 ps. The bridge bounds were copied from the period in the
+       same way.
      - low
      - Every crossing bound is two periods of the capturing clock less the
        80 ps skew limit, with its derivation in the crossings constraints:
        1,698 ps (1.125 GHz) and 1,520 ps (1.25 GHz) into ``core_clk``,
-       3,920 ps into ``fab_clk`` and 9,920 ps in shift mode.
+       3,920 ps into ``fab_clk`` and 9,920 ps in shift mode. A reset pin's
+       bound ends at its synchronizer, and its path to a gated port has
+       the port's budget (R14).
      - ``crossings``, ``constrained`` and ``slack`` of both grades
      - pass in Route 13 (1.125 GHz) and Grade 04 (1.25 GHz), both
        SIGNOFF PASS with the derived bounds. Closed
@@ -223,3 +224,59 @@ grades.
        draws 2 and 3. Route 13 and Grade 04 (release 1.1, commit ab238fe,
        both grades): ``routing`` passes, and ``drc`` passes with the
        default draw and draws 2 and 3. Closed
+   * - R12
+     - Found after release 1.1, in the RTL. The master's transfers go to
+       another slave with zero wait states, so ``ahb_hready`` stays high,
+       while ``fab_rst_n`` is low for 6 ns. In the first cycle of the
+       post-reset ERROR (0,1) the master samples a read of ``ORIGIN`` at
+       the third ``fab_clk`` edge after the rise. The slave did not sample
+       it and answered with a one-cycle ERROR (1,1), and an IDLE there got
+       (1,1) in place of a zero-wait OKAY.
+     - high
+     - The slave samples every address phase outside its own core access.
+       A high ``ahb_hready`` in the first post-reset ERROR cycle shows that
+       no data phase of the slave is open, so the cycle answers nothing
+       and the transfer sampled at its end gets its own response.
+     - bench ``test=fab_reset`` (transfers sampled at edges 2, 3 and 4
+       after the rise, an IDLE and a BUSY at edge 3, with the bus on
+       another slave), and the interconnect model for ``ahb_hready`` in
+       every run
+     - fails on the RTL of release 1.1, passes on the RTL of commit
+       7511f94
+   * - R13
+     - Found after release 1.1, in the RTL. The merge unit cleared
+       ``spk_valid`` only with the synchronized reset, two edges after the
+       pin. A spike on offer when ``core_rst_n`` fell was taken by a ready
+       spike router at the next one or two edges, and at power-up, with
+       every flop at an arbitrary value and ``spk_ready`` high, one to
+       three words that no event caused left at edges 1 to 3 (11 of 16
+       random start states). ``ahb_hreadyout`` could complete a transfer in
+       the same edges of a fabric reset.
+     - high
+     - ``spk_valid`` is ANDed with the ``core_rst_n`` pin, as ``evt_ready``
+       is, and ``ahb_hreadyout`` and ``ahb_hresp`` with the ``fab_rst_n``
+       pin.
+     - bench: ``spk_valid`` judged at every edge from power-up with
+       ``spk_ready`` high, ``test=core_reset`` (a reset that meets spikes
+       leaving, from a random start state), and the AHB response judged at
+       every edge with ``fab_rst_n`` low; gatesim of both grades from
+       random starts
+     - fails on the RTL of release 1.1, passes on the RTL of commit
+       7511f94
+   * - R14
+     - Found after release 1.1, in the constraints. The two-period bound
+       from ``core_rst_n`` had no end point, so it also covered the path
+       through the gate to ``evt_ready`` (1,698 ps at 889 ps, 1,520 ps at
+       800 ps), and sign-off did not judge that path against the event
+       port's budget. If ``evt_ready`` is still high at the distributor at
+       the edge after the pin falls, the distributor counts a transfer
+       that the reset then clears.
+     - medium
+     - The bound ends at the synchronizer's first stage. The pin's paths
+       to ``evt_ready`` and ``spk_valid`` (``fab_rst_n`` to
+       ``ahb_hreadyout`` and ``ahb_hresp``) are timed within one cycle,
+       from the clock edge at the pin to the port's output delay.
+     - ``slack`` of both grades, and ``make path-classes`` (reset pins
+       to the ports they gate)
+     - open until the sign-off runs of both grades at the RTL of commit
+       7511f94

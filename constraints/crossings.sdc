@@ -5,10 +5,12 @@
 # less the 80 ps skew that the clock tree may leave between a synchronizer
 # and the register that loads, since the bound ignores clock latency. The
 # same bound holds from each reset pin to its synchronizer, whose reset acts
-# two edges after the pin falls. A reset pin's paths to the ports that it
-# gates (evt_ready and spk_valid, ahb_hreadyout and ahb_hresp) take no bound
-# here. They are timed within one cycle, from the input delay at the pin to
-# the port's output delay, so each meets its port budget.
+# two edges after the pin falls. A reset pin's path through its gate to a
+# port (evt_ready and spk_valid, ahb_hreadyout and ahb_hresp) is bounded by
+# one period of the port's clock, and the timer takes the port's output
+# delay from that bound, so the pin reaches the port within its budget in
+# one cycle. The bound takes no credit for the clock latency at the
+# registers, which the budget counts from.
 set core_bound [expr {2 * $core_period - 80}]
 set fab_bound [expr {2 * $fab_period - 80}]
 
@@ -35,9 +37,13 @@ set_false_path -hold -from [get_cells {u_bridge.rdata* u_bridge.resp_error*}] -t
 # RESETS
 # core_rst_n is asynchronous at the pin and sampled by its reset synchronizer
 set_max_delay $core_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync.first_stage$*}]
+# core_rst_n is asynchronous at the pin and gates evt_ready and spk_valid within one cycle
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {evt_ready spk_valid}]
 # core_rst_n is asynchronous at the pin. Its synchronizer resolves an edge that meets the clock, and at evt_ready and spk_valid a fall that meets the clock is seen one cycle later.
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n is asynchronous at the pin and sampled by its reset synchronizer
 set_max_delay $fab_bound -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_cells {u_fab_reset_sync.first_stage$*}]
+# fab_rst_n is asynchronous at the pin and gates ahb_hreadyout and ahb_hresp within one cycle
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 # fab_rst_n is asynchronous at the pin. Its synchronizer resolves an edge that meets the clock, and at ahb_hreadyout and ahb_hresp a fall that meets the clock is seen one cycle later.
 set_false_path -hold -from [get_ports fab_rst_n]

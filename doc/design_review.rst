@@ -274,8 +274,9 @@ grades.
      - medium
      - The bound ends at the synchronizer's first stage. The pin's paths
        to ``evt_ready`` and ``spk_valid`` (``fab_rst_n`` to
-       ``ahb_hreadyout`` and ``ahb_hresp``) are timed within one cycle,
-       from the clock edge at the pin to the port's output delay.
+       ``ahb_hreadyout`` and ``ahb_hresp``) are bounded by one period
+       of the port's clock less the port's output delay (399 ps to
+       ``evt_ready`` at 889 ps, 310 ps at 800 ps).
      - ``slack`` of both grades, and ``make path-classes`` (reset pins
        to the ports they gate)
      - open until the sign-off runs of both grades at the RTL of commit

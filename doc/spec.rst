@@ -639,11 +639,13 @@ port and scan shift keep their clocks.
 Crossing bounds are two periods of the capturing clock less the 80 ps skew
 limit, because a bridge field or a reset is used two edges after its
 request, acknowledge or pin reaches the first synchronizer stage. For a
-reset, the bound covers the pin's path to its synchronizer only. The pin's
+reset, this bound covers the pin's path to its synchronizer only. The pin's
 path through its gate to a port (``core_rst_n`` to ``evt_ready`` and
-``spk_valid``, ``fab_rst_n`` to ``ahb_hreadyout`` and ``ahb_hresp``) has
-that port's budget within one cycle, timed from the clock edge at the pin to
-the port's output delay.
+``spk_valid``, ``fab_rst_n`` to ``ahb_hreadyout`` and ``ahb_hresp``) is
+bounded by one period of the port's clock less the port's output delay
+(399 ps to ``evt_ready`` at 889 ps, 310 ps at 800 ps). The bound takes no
+credit for the clock latency at the registers, which the port budget would
+allow.
 
 ============================ ============ ============
 crossing                     1.125 GHz    1.25 GHz

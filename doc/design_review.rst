@@ -242,7 +242,8 @@ grades.
        another slave), and the interconnect model for ``ahb_hready`` in
        every run
      - fails on the RTL of release 1.1, passes on the RTL of commit
-       7511f94
+       7511f94, and passes ``gatesim`` on Grade 05's netlists. Open until
+       both grades pass ``make signoff``
    * - R13
      - Found after release 1.1, in the RTL. The merge unit cleared
        ``spk_valid`` only with the synchronized reset, two edges after the
@@ -262,7 +263,9 @@ grades.
        every edge with ``fab_rst_n`` low; gatesim of both grades from
        random starts
      - fails on the RTL of release 1.1, passes on the RTL of commit
-       7511f94
+       7511f94, and passes ``gatesim`` on Grade 05's netlists from three
+       random starts and from all ones. Open until both grades pass
+       ``make signoff``
    * - R14
      - Found after release 1.1, in the constraints. The two-period bound
        from ``core_rst_n`` had no end point, so it also covered the path
@@ -279,5 +282,9 @@ grades.
        ``evt_ready`` at 889 ps, 310 ps at 800 ps).
      - ``slack`` of both grades, and ``make path-classes`` (reset pins
        to the ports they gate)
-     - open until the sign-off runs of both grades at the RTL of commit
-       7511f94
+     - the form of commit 7511f94 (paths timed against the clock, hold
+       cut) failed ``constrained`` and ``sdc`` in CI's early sign-off.
+       With commit 67c23d4, on Grade 05's layout at 800 ps: ``slack``,
+       ``sdc`` and ``constrained`` pass, +196.3 ps to ``evt_ready`` and
+       +192.4 ps to ``spk_valid``. Open until both grades pass ``make
+       signoff``

@@ -34,6 +34,14 @@ constraints are an input of every layout stage from placement on, so this
 run's databases are not what a checkout of 67c23d4 builds, although the
 two forms differ only on the four paths from a reset pin to a port.
 
+A fresh clone of 67c23d4 ran ``make GRADE=1250 groute`` on twelve
+threads (20:19 to 20:45). Its synthesis, floorplan, grid and scan
+databases are the same bytes as this run's. Its placement is not: the
+timing-driven placement reads the constraints, and the placed DEF has
+52,587 components against 52,615 here, with 45,265 of the 49,314 placed
+ones at other sites. Its global route ended at +10.4 / +10.0 ps against
++15.2 / +10.1 ps here, with no overflow. It was not taken further.
+
 The ``signoff`` command then ran on this run's databases from a checkout of
 commit 67c23d4, with that commit's constraints and bench (20:02 to 20:17,
 ``-j 12``), and the own checks and the scan shift simulation ran in the

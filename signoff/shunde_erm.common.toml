@@ -33,6 +33,11 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
 
 
+# REGISTERS THAT SYNTHESIS MERGES
+[[retimed]]
+registers = ["u_lane*.l2_operand[8]", "u_remapper.column_u[2][0]", "u_remapper.row_v[2][0]"]
+reason = "synthesis merges registers whose next state equals another's: l2_operand[8] with l2_operand[7] in each lane (the operand is bit 7 extended), column_u[2][0] with column_u[0][0] and row_v[2][0] with row_v[0][0] (adding and subtracting one give the same bit 0)"
+
 # SCAN PORTS IN FUNCTIONAL MODE
 # The chains carry no function in func mode, but scan_out still follows the
 # last flop of each chain. Their budget here is the project's, since the

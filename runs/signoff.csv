@@ -1,20 +1,20 @@
 name,figure,value
 shunde_erm,bench_channels,6
-shunde_erm,bench_cycles_per_event,8.098
-shunde_erm,cell_area_um2,7994.2
+shunde_erm,bench_cycles_per_event,8.083
+shunde_erm,cell_area_um2,7996.43
 shunde_erm,core_area_um2,17496
-shunde_erm,cycles_per_event_8ch,10.7973
+shunde_erm,cycles_per_event_8ch,10.7773
 shunde_erm,die_area_um2,18923.7
-shunde_erm,excepted_endpoints,840
-shunde_erm,exceptions,15
-shunde_erm,hold_slack_ns,0.008917
-shunde_erm,max_delays_ns,15.538
+shunde_erm,excepted_endpoints,852
+shunde_erm,exceptions,17
+shunde_erm,hold_slack_ns,0.002747
+shunde_erm,max_delays_ns,23.427
 shunde_erm,period_ns,0.889
-shunde_erm,power_mw,102.07
-shunde_erm,setup_slack_ns,0.032794
-shunde_erm,synth_cells,47676
+shunde_erm,power_mw,102.524
+shunde_erm,setup_slack_ns,0.014949
+shunde_erm,synth_cells,47729
 shunde_erm,timed_endpoints,55090
-shunde_erm,wire_length_um,355252
+shunde_erm,wire_length_um,353291
 shunde_erm_1250,bench_channels,6
 shunde_erm_1250,bench_cycles_per_event,8.087
 shunde_erm_1250,cell_area_um2,8002.63

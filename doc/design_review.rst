@@ -188,7 +188,8 @@ grades.
        the port's budget (R14).
      - ``crossings``, ``constrained`` and ``slack`` of both grades
      - pass in Route 13 (1.125 GHz) and Grade 04 (1.25 GHz), both
-       SIGNOFF PASS with the derived bounds. Closed
+       SIGNOFF PASS with the derived bounds, and in Route 15 and Grade 06
+       (release 1.2) with the reset pins' bounds of R14. Closed
    * - R10
      - The grade's limits counted 1.5 mW for each SRAM, the figure at
        1.125 GHz, so the IR check would not test the grade's power.
@@ -242,8 +243,9 @@ grades.
        another slave), and the interconnect model for ``ahb_hready`` in
        every run
      - fails on the RTL of release 1.1, passes on the RTL of commit
-       7511f94, and passes ``gatesim`` on Grade 05's netlists. Open until
-       both grades pass ``make signoff``
+       7511f94. ``bench`` and ``gatesim`` pass in Route 15 (1.125 GHz)
+       and Grade 06 (1.25 GHz), the release 1.2 runs, both SIGNOFF PASS.
+       Closed
    * - R13
      - Found after release 1.1, in the RTL. The merge unit cleared
        ``spk_valid`` only with the synchronized reset, two edges after the
@@ -263,9 +265,9 @@ grades.
        every edge with ``fab_rst_n`` low; gatesim of both grades from
        random starts
      - fails on the RTL of release 1.1, passes on the RTL of commit
-       7511f94, and passes ``gatesim`` on Grade 05's netlists from three
-       random starts and from all ones. Open until both grades pass
-       ``make signoff``
+       7511f94. ``bench`` passes, and ``gatesim`` passes from three random
+       starts and from all ones, in Route 15 and Grade 06 (release 1.2),
+       both SIGNOFF PASS. Closed
    * - R14
      - Found after release 1.1, in the constraints. The two-period bound
        from ``core_rst_n`` had no end point, so it also covered the path
@@ -284,7 +286,7 @@ grades.
        to the ports they gate)
      - the form of commit 7511f94 (paths timed against the clock, hold
        cut) failed ``constrained`` and ``sdc`` in CI's early sign-off.
-       With commit 67c23d4, on Grade 05's layout at 800 ps: ``slack``,
-       ``sdc`` and ``constrained`` pass, +196.3 ps to ``evt_ready`` and
-       +192.4 ps to ``spk_valid``. Open until both grades pass ``make
-       signoff``
+       With commit 67c23d4: ``slack``, ``sdc`` and ``constrained`` pass
+       in Route 15 (889 ps) and Grade 06 (800 ps), both SIGNOFF PASS; the
+       path class reads +288.9 ps (to ``evt_ready``) and +179.5 ps (to
+       ``spk_valid``). Closed

@@ -11,18 +11,24 @@ Views
 ``make views`` and ``make gds`` build every view from the routed database
 into the build folder; ``make signoff`` builds them all.
 
-Release 1.1 (commit ab238fe) has two speed grades of the same layout
+Release 1.2 (commit 09b5169) has two speed grades of the same layout
 plan, each with its own views in its build folder: ``build/shunde_erm``
-for 1.125 GHz (889 ps, Route 13) and ``build/shunde_erm_1250`` for
-1.25 GHz (800 ps, Grade 04, ``make GRADE=1250``). Both came from one clean
-checkout of that commit and passed sign-off. The two grades have the same
+for 1.125 GHz (889 ps, Route 15) and ``build/shunde_erm_1250`` for
+1.25 GHz (800 ps, Grade 06, ``make GRADE=1250``). Each came from a clean
+checkout with the release's layout inputs and passed sign-off at that
+commit. Release 1.1 (commit ab238fe, Route 13 and Grade 04) has the same
+views, and the faults of design review R12 to R14: an AHB transfer
+sampled in the first post-reset ERROR cycle gets a one-cycle ERROR, and
+spikes can leave in the two edges before the synchronized core reset
+acts. The two grades have the same
 outline, pins, macros and grid, but each was placed and routed for its own
 period, so their netlists and layouts differ and the views of one grade
 never serve the other.
 
 The views of release 1.0 carry a known DRC defect: the clock trunk is drawn
 64 nm wide on M6 and M7, which the kit's rules M6.W.3 and M7.W.3 forbid
-(README, Open items). Release 1.1 draws it 96 nm wide with 72 nm spacing.
+(README, Open items). Releases 1.1 and 1.2 draw it 96 nm wide with 72 nm
+spacing.
 
 =================== ================================ ==============================================
 view                file in the build folder         contents
@@ -51,7 +57,8 @@ near the mean clock arrival (``-reference_pin``), chosen at SS on the SS
 parasitics, and the grade's derived crossing bounds appear as plain
 ``set_max_delay`` values. Read alone on each grade's final database with
 its SS extraction, they give the same worst setup and hold slack in both
-modes as the project's constraints (Route 13 record, Flat SDC).
+modes as the project's constraints (Route 13 record, Flat SDC; that
+comparison was not repeated on release 1.2's databases).
 
 The netlists keep the RTL's vector ports. The GDS holds the decap and
 filler cells that close every free site of the rows; the kit has no metal
@@ -72,25 +79,29 @@ is an estimate.
 Speed grades
 ------------
 
-The sign-off figures of the two grades of release 1.1, from the
+The sign-off figures of the two grades of release 1.2, from the
 ``signoff`` command on its own extraction with 5% OCV:
 
 =========================== ==================== ====================
-figure                      1.125 GHz, Route 13  1.25 GHz, Grade 04
+figure                      1.125 GHz, Route 15  1.25 GHz, Grade 06
 =========================== ==================== ====================
 ``core_clk`` period         889 ps               800 ps
-setup, func, SS             +32.8 ps             +26.7 ps
-hold, func, SS / TT / FF    +28.4 / +16.7 /      +18.8 / +12.0 /
-                            +8.9 ps              +4.8 ps
-shift, setup / hold, SS     +446.4 / +28.4 ps    +352.4 / +18.8 ps
-worst pin slew              285.3 ps at SS       290.4 ps at SS
-SLVT cells                  88 (0.17%)           220 (0.43%)
-placed cells                51,374               51,466
-events per second           138.9 M              154.6 M
+setup, func, SS             +14.9 ps             +14.8 ps
+hold, func, SS / TT / FF    +21.3 / +15.6 /      +16.8 / +14.6 /
+                            +2.7 ps              +5.9 ps
+shift, setup / hold, SS     +241.3 / +21.3 ps    +795.8 / +16.8 ps
+reset pins to gated ports   +288.9 ps            +179.5 ps
+worst pin slew              253.2 ps at SS       272.9 ps at SS
+SLVT cells                  42 (0.08%)           154 (0.30%)
+placed cells                51,393               51,552
+events per second           139.2 M              154.6 M
 =========================== ==================== ====================
 
-The event rate is the bench's sustained workload at six channels (8.098
-and 8.087 cycles per event) at the grade's clock. Both grades have the
+The reset pin row is the worst slack from ``core_rst_n`` or ``fab_rst_n``
+to the ports that each gates, against one period less the port's output
+delay (``make path-classes``, SS). The event rate is the bench's
+sustained workload at six channels (8.083 and 8.087 cycles per event) at
+the grade's clock. Both grades have the
 same port budgets in absolute time (490, 400 and 800 ps), so the NPU's
 side of each interface is the same for both.
 
@@ -122,16 +133,17 @@ rail, with 1.5 mW for each of the ten register-file macros at 1.125 GHz
 and 1.67 mW at 1.25 GHz.
 
 ========================== ==================== ====================
-figure, workload at TT     1.125 GHz, Route 13  1.25 GHz, Grade 04
+figure, workload at TT     1.125 GHz, Route 15  1.25 GHz, Grade 06
 ========================== ==================== ====================
-power                      102.07 mW            113.07 mW
+power                      102.52 mW            113.01 mW
 leakage                    1.36 mW              1.36 mW
-clock network              13.43 mW             14.96 mW
-register-file macros       65.11 mW             72.04 mW
-IR drop, VDD / VSS         1.79 / 1.84%         1.98 / 2.03%
+clock network              13.42 mW             14.85 mW
+register-file macros       65.66 mW             72.03 mW
+IR drop, VDD / VSS         1.79 / 1.88%         1.98 / 2.03%
 ========================== ==================== ====================
 
-Release 1.0 (Route 10) gave 102.01 mW and the same IR drop as Route 13.
+Release 1.1 gave 102.07 mW (Route 13) and 113.07 mW (Grade 04), and
+release 1.0 (Route 10) 102.01 mW.
 These figures rest on the register files' typical-only view and on the
 power given to each macro, so they are estimates. The block's drop adds to the NPU grid's own drop
 above M7.
@@ -146,15 +158,15 @@ routed database with its extraction. The NPU clock spine must balance the
 sixteen cores to that insertion delay, which differs between SS and FF.
 
 ====== ===================== ==================== ====================
-corner release 1.0, Route 10  1.125 GHz, Route 13  1.25 GHz, Grade 04
+corner release 1.0, Route 10  1.125 GHz, Route 15  1.25 GHz, Grade 06
 ====== ===================== ==================== ====================
-SS     290.8 / 49.6 ps       296.5 / 60.6 ps      291.0 / 48.5 ps
-FF     185.2 / 32.7 ps       199.2 / 50.0 ps      193.2 / 41.2 ps
+SS     290.8 / 49.6 ps       288.5 / 41.0 ps      300.9 / 57.5 ps
+FF     185.2 / 32.7 ps       182.7 / 28.9 ps      194.5 / 42.9 ps
 ====== ===================== ==================== ====================
 
 Each cell gives insertion delay and skew. Every figure meets the 350 ps and
 80 ps targets. Insertion delay counts from the ``core_clk`` pin, without
-the driving cell ahead of it. The two grades of release 1.1 differ in
+the driving cell ahead of it. The two grades of release 1.2 differ in
 their trees, since each was built and repaired for its own period.
 
 ``fab_clk`` is asynchronous to ``core_clk``, and every crossing goes
@@ -194,7 +206,7 @@ one ``fab_clk`` chain (``scan_in[8]``). The scan flops have only an inverted
 output, so a chain inverts once for each flop. The core chains hold 1,317
 flops each and return ``scan_in[i]`` inverted, and the ``fab_clk`` chain
 holds 116 and returns it as it was (scan shift simulations of Route 10,
-Route 13 and Grade 04).
+Route 13, Grade 04, Route 15 and Grade 06).
 ``scan_mode`` = 1 holds the clock gates open, and ``scan_en`` = 1 selects the
 shift path. Shift runs at 200 MHz on both clocks. The scan shift
 simulation traces the chains in the final netlist and reports their

@@ -56,6 +56,6 @@ grade_04        sign-off          +26.7     0          +4.8      0          0   
 route_13        sign-off          +32.8     0          +8.9      0          0      7,994      release 1.1, 1.125 GHz, same clone as Grade 04, 12 threads: SIGNOFF PASS, Route 12's figures
 route_14        detailed route    +16.1     0          +9.5      0          --     --         1.125 GHz, clean clone of d72492b (R12 to R14): stopped at pass 3; global-route figures
 grade_05        sign-off          +24.9     0          +5.1      0          0      8,025      1.25 GHz layout of 7511f94, checks of 67c23d4: 27 pass, record fails; not a release
-grade_06        global route      +10.4     0          +10.0     0          --     --         clean clone of 67c23d4, to global route only; placement differs from Grade 05 (in its record)
-route_15        sign-off          +14.9     0          +2.7      0          0      7,996      1.125 GHz, clean clone of 9f7cecc (R12 to R14): rtl fails; with 09b5169's entry SIGNOFF PASS
+grade_06        sign-off          +14.8     0          +5.9      0          0      8,014      release 1.2, 1.25 GHz, clean clone of 67c23d4, sign-off at 09b5169: SIGNOFF PASS, all own checks
+route_15        sign-off          +14.9     0          +2.7      0          0      7,996      release 1.2, 1.125 GHz, clean clone of 9f7cecc: rtl fails; at 09b5169 SIGNOFF PASS, all own checks
 =============== ================= ========= ========== ========= ========== ====== ========== ====================================================

@@ -79,7 +79,7 @@ cell area                       8,002.6 um2              8,013.6 um2
 wire                            356,148 um               355,513 um
 weight-file box (own)           1.502 x                  1.503 x
 exceptions / excepted endpoints 15 / 840                 17 / 852
-DRC (default draw), routing     pass                     pass
+DRC (draws 1 to 3), routing     pass                     pass
 cycles per event                8.087                    8.087
 =============================== ======================== ========================
 
@@ -114,4 +114,6 @@ Grade 06's global route database holds a different placement from Grade
 05's (the placer is timing driven, and Grade 05 ran with the constraints
 of 7511f94); Grade 05 stays a probe.
 
-What was not run: the DRC with window draws 2 and 3 on this database.
+Run after on the same database: the DRC with window draws 2 and 3
+(``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own
+output folder) passes with both.

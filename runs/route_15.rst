@@ -131,7 +131,7 @@ cell area                       7,994.2 um2          7,996.4 um2
 wire                            355,252 um           353,291 um
 weight-file box (own)           1.502 x              1.503 x
 exceptions / excepted endpoints 15 / 840             17 / 852
-DRC (default draw), routing     pass                 pass
+DRC (draws 1 to 3), routing     pass                 pass
 cycles per event                8.098                8.083
 =============================== ==================== ====================
 
@@ -170,4 +170,6 @@ weight file output to the lanes      +202.8 ps
 all register paths                   +14.9 ps
 ==================================== ===========
 
-What was not run: the DRC with window draws 2 and 3 on this database.
+Run after on the same database: the DRC with window draws 2 and 3
+(``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own
+output folder) passes with both.
